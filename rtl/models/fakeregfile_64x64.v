@@ -1,0 +1,31 @@
+// Simulation model of the kit's fakeregfile_64x64 with the pins of its LEF.
+// A read of the word written in the same cycle returns the old word.
+module fakeregfile_64x64 (
+  input             wclk,
+  input             rclk,
+  input             wen_in,
+  input      [5:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  input             ren_in,
+  input      [5:0]  raddr_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:63];
+
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
