@@ -1,0 +1,273 @@
+Oroblanco-RME design plan
+=========================
+
+Oroblanco-RME renders neural-radiance-field images for an automotive
+head-up display. The host sends ray descriptors, the top level queues them and
+hands them to four identical ray cores, and each core marches its rays through
+an occupancy grid, encodes every sample with a multi-resolution hash table,
+evaluates a small INT8 MLP and composites the result front to back. Finished
+pixels return to the top, are put back into input order and leave through the
+notch in the die, where the display warp engine sits. The block is built on
+ASAP7 at 1.35 GHz (740.7 ps) at SS, 0.63 V, 100 C, with the 15-year automotive
+grade. What the ports and registers do is in the interface specification
+(``interface.rst``); this page explains how the block is built and why.
+
+Levels and clocks
+-----------------
+
+=============  ==============================================================
+item           value
+=============  ==============================================================
+top level      ``rme_top``: queue, dispatch, reorder buffer, model-load path,
+               APB registers, four core instances ``u_core0`` to ``u_core3``
+partition      ``rme_core``: hardened once, placed four times, all in R0
+``clk``        740.7 ps in ``func``, 10 ns in ``shift``
+``pclk``       10 ns, asynchronous to ``clk``, top level only
+resets         ``rst_n`` (core domain), ``presetn`` (APB domain)
+modes          ``func``; ``shift`` with ``scan_en`` = ``test_mode`` = 1
+=============  ==============================================================
+
+Both resets are asynchronous at the pins and synchronized in three stages into
+each domain. The kit's scan flop has no asynchronous reset, so every flop is
+reset synchronously and the synchronizers simply sample the pin. In test mode
+the synchronizers are bypassed so that scan controls the reset.
+
+Data flow
+---------
+
+A ray enters on the west edge and is written into the ray queue, a 256-entry
+FIFO in one 256x128 SRAM with a two-entry flop prefetch buffer on its read
+side. Dispatch takes the next ray when a reorder slot is free, stamps it with
+the next 9-bit reorder tag and the live model bit, and sends it round robin to
+a core that holds two link credits. The core links are 64 bits wide, so a ray
+crosses in two transfers. Pixels come back over the same kind of link, are
+written into the reorder buffer at their tag, and the buffer is read in tag
+order to the pixel port.
+
+Inside a core, the stepper holds the state of 64 rays in one 64x256 SRAM. It
+loads one ray into registers, steps it through empty voxels at one step a
+cycle using a cached occupancy word, and emits a sample when the ray stands in
+an occupied voxel. After each sample it moves to another ray, so a ray has
+about one sample in flight and an early retirement wastes almost nothing.
+
+The hash encoder turns each sample into 64 table reads (8 levels, 8 corners).
+Four request ports, each serving two levels, reach eight table banks through a
+four-by-eight crossbar. The returned entries are converted from FP16 to Q4.12,
+weighted by their trilinear weights and summed, and the 16 INT8 features leave
+in sample order.
+
+The MLP evaluates 20 inputs, 32 hidden units and 4 outputs with INT8 weights
+on 48 lanes, one sample every 16 cycles. The compositor applies front-to-back
+alpha per ray and, when a ray's end marker arrives, sends its pixel to the top.
+
+Throughput
+~~~~~~~~~~
+
+A sample needs 768 multiply-accumulates, so with L lanes a core takes one
+sample every 768/L cycles; at L = 48 that is 16 cycles. In those 16 cycles
+the encoder must complete 64 table reads, so its four ports must be busy 100%
+of the time to keep up, and at least 90% to hold the target of 90% of the
+sample rate. A port that serves its requests in order stalls whenever the bank
+of its oldest request is taken, which the architecture's cycle model puts at
+82% busy on random hashes. Each port therefore issues from a window of its
+four oldest requests, which brings the model to 99%. The reference model
+(``model/xbar_rate.py``) repeats this analysis; its figures are in
+``model/README.rst``.
+
+The stepper must not become the limit. With the scene of the sustained
+workload most steps land in occupied voxels, so the stepper emits a sample
+every few cycles, far faster than the one every 16 cycles that the MLP takes.
+
+Ray slots and ordering
+~~~~~~~~~~~~~~~~~~~~~~
+
+The end marker is the only end of a ray's life in a core. The stepper sends it
+once a slot: when the ray leaves the grid, when its step is zero, or when it
+serves a stop request for a slot that has not sent one. The marker follows the
+ray's last sample through every unit in order, and the compositor sends the
+pixel and retires the slot only when the marker arrives. When transmittance
+falls below 1/256 the compositor sets the slot's drop bit and raises a stop
+request, which the stepper keeps in a 64-bit pending vector. Retiring a slot
+clears its pending bit, so a stop request that arrives late can never end the
+next ray in that slot.
+
+Models
+~~~~~~
+
+Each ray carries the model bit that was live when it was dispatched, and the
+MLP reads the weight rows of that model. A swap therefore affects only rays
+dispatched after it. The top counts rays in flight per model, which gives the
+``drained`` status bit, and holds weight writes to a model that rays still
+use. The hash tables and the occupancy grid exist once, so loads to them wait
+until dispatch is paused and every ray has returned.
+
+Resets across the two clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Configuration crosses from ``pclk`` to ``clk`` as a held bus qualified by a
+synchronized toggle, and status returns the same way. Both ends of each
+crossing are reset while either reset is asserted, so a reset of one domain
+can never leave a toggle half-sent. When ``rst_n`` ends, the APB side sends
+its whole configuration again, and the ready outputs stay low until the
+configuration has arrived and every core reports that it is out of reset. The
+top also stays in reset until it has seen all four cores enter reset, because
+their reset arrives a few cycles after its own through the registered link.
+
+Timing plan
+-----------
+
+Stage budget
+~~~~~~~~~~~~
+
+At SS the grade's late derate is 1.05 x 1.07 = 1.124 on cell and wire delays,
+and the early derate is 0.95. A register-to-register stage of 740.7 ps loses
+25 ps to setup uncertainty, about 155 ps to the scan flop once derated (106 ps
+clock to output, 35 ps setup) and about 17 ps per 100 ps of unshared clock
+latency. That leaves about 480 ps of logic and wire before derating with RVT
+flops, or 515 ps with LVT flops. Every unit is pipelined for that:
+
+* every SRAM input comes from a flop and every SRAM output is registered next
+  to the macro before it fans out (an SRAM read takes about 270 ps at SS:
+  218 ps x 1.10 for the typical-only view x 1.124);
+* the crossbar return registers the selected 32-bit entry beside its bank
+  before it travels across the core;
+* the 512-bit weight word is registered at the lanes, and the MLP's products,
+  adder trees and requantization are separate stages;
+* every signal between the top and a core is registered on both sides of the
+  core boundary, and the links to the south row of cores have one more stage
+  at the top.
+
+Because ready arrives two or more cycles late over a registered link, every
+top-core link is credit based. Each receiver buffers eight transfers, which
+covers the round trip of four register stages plus the added stage and its
+credit return.
+
+Crossings
+~~~~~~~~~
+
+Crossings between ``pclk`` and ``clk`` are bounded by ``set_max_delay`` of
+0.74 ns without clock latency, with their hold checks removed, since a
+synchronizer needs no hold relation to an asynchronous clock.
+
+Port budgets
+~~~~~~~~~~~~
+
+The requirements give the external budgets (ray input 330 ps, model load
+370 ps, pixels 300 ps, APB 4.0 ns each way). The ready output of each
+interface carries the same budget as its inputs, because the sender samples
+it in the same cycle. Every budget is measured from the mean clock arrival at
+the registers.
+
+Memories
+--------
+
+===================  ==================================  ==========  ===  =====
+macro                use                                 per core    top  total
+===================  ==================================  ==========  ===  =====
+fakeram_256x128      occupancy, hash banks, ray queue    9           1    37
+fakeram7_64x256      ray state, MLP weights              3           0    12
+fakeregfile_64x64    transmittance and colour            1           0    4
+fakeram_256x64       reorder buffer                      0           2    2
+all                                                      13          3    55
+===================  ==================================  ==========  ===  =====
+
+Each macro sits behind a wrapper (``sram_256x128``, ``sram_64x256``,
+``sram_256x64``, ``regfile_64x64``). The kit ships no usable simulation model
+for ``fakeram7_64x256`` or ``fakeregfile_64x64``, and its model of the other
+two ORs a write into the old word, so the project's own models are in
+``rtl/models``. The kit's SRAM timing views are typical only, so every figure
+that rests on them is an estimate.
+
+Floorplan
+---------
+
+Core
+~~~~
+
+The core is a 3:2 rectangle, wider than tall. Its macros cover 9 x 16.72 x
+84.0 + 3 x 33.25 x 46.8 + 8.36 x 28.0 = 17,543 um\ :sup:`2`. With 70,000
+cells of about 0.15 um\ :sup:`2` (10,500 um\ :sup:`2`) and 62% utilization the
+core needs about 45,200 um\ :sup:`2`, which at 3:2 is about 263 x 175 um. The
+outline is fixed at RTL freeze from the synthesized cell count.
+
+The eight hash banks and the occupancy bank form a row along the south edge,
+in facing pairs whose pins look into a shared channel that holds the crossbar
+and the return registers. The stepper and its state SRAM sit at the west, the
+MLP and its two weight SRAMs at the east, and the compositor with its
+two-port SRAM between the MLP and the ports. All ports are on the north edge
+within its western 70 um, so that the same pin cluster faces the top's logic
+or the channel in every placement. The core routes on M1 to M6, its supply
+straps top out on M6 (M5 vertical, M6 horizontal) and its clock trunk runs on
+M5 and M6. The ``clk`` pin is on M6.
+
+Top
+~~~
+
+The top is a rectangle with its northeast corner notched by about 40% of the
+width and 35% of the height. The four cores form a 2x2 cluster in the
+southern 65% of the die, all in R0, with channels of at most 12 um:
+``u_core0`` and ``u_core1`` in the south row (west, east) and ``u_core2`` and
+``u_core3`` in the north row. A west margin of at least 25 um runs between the
+die edge and the west cores. With cores of 263 x 175 um the die is about
+571 x 582 um and the notch about 228 x 204 um.
+
+The top never routes signals or clocks over a core, because it cannot place
+repeaters there and an unrepeated span of 175 um on M7 breaks the 70 ps slew
+limit. It reaches ``u_core0`` down the west margin and ``u_core1`` down the
+12 um channel between ``u_core2`` and ``u_core3``, with repeater rows in both.
+A link is about 300 signals, 40% of the raw vertical tracks of the channel on
+M3, M5 and M7 (about 770).
+
+The top's logic and its three SRAMs occupy the northwest block above
+``u_core2`` and the west part of ``u_core3``. The ray and model-load inputs
+enter on the west edge beside the ray queue, APB enters on the north edge,
+and the reorder buffer sits at the notch's inner corner with the pixel pins
+on both notch edges beside it. The top routes on M1 to M7 and its clock trunk
+runs on M6 and M7; its ``clk`` port is on M6 at the west edge.
+
+Power
+~~~~~
+
+Each core has M1 and M2 rails, M5 vertical and M6 horizontal straps and its
+supply pins on M6. The top carries power on M8 and M9, joins the cores' M6
+through via stacks over the cores, where M7 carries no signals, and is fed
+from a bump array on M9. The static IR budget of 2.5% a rail is split into
+0.8% inside a core and 1.7% from the bumps to the core pins, because the two
+drops add. SRAM power for the analysis is 3.0 mW for each 256x128 and 64x256,
+1.8 mW for each 256x64 and 1.2 mW for each 64x64.
+
+Scan and clock gating
+---------------------
+
+Every functional flop is a scan flop. A core has 4 chains; the top has 20,
+of which 16 pass through the cores (chain ``4c+k`` is chain ``k`` of core
+``c``) and 4 cover its own flops. The chains are stitched by location after a
+first global placement. The kit's scan flop has only an inverted output, so
+the chains invert, and the shift simulation allows for it. A reset
+synchronizer's first stage never ends a chain.
+
+Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, with
+``scan_en`` as the test enable. Every gate is held open while its domain's
+reset is asserted, and the flops that drive gate enables are on ungated
+clocks, so a synchronous reset reaches every flop.
+
+The grade
+---------
+
+A script reads the installed kit at build time and writes the grade's
+constraints and flow settings: the derates by corner, the 70 ps data and
+45 ps clock transition limits, and the clock trunk layers (M5-M6 in a core,
+M6-M7 at the top). It only tightens what the kit gives, so the kit's decks
+still apply. Setup is checked at SS with the aging derate, hold at SS with it
+and at FF without it.
+
+Verification
+------------
+
+The reference model (``model/``) is written from the interface specification
+and is bit-exact in its results; it is cycle-level where throughput is
+decided (the crossbar with its issue window, the stepper and the MLP lanes).
+It writes the test cases under ``tests/cases``. The self-checking top-level
+testbench (``tb/``) is written from the specification against those cases.
+Its runs are listed in ``tb/README.rst``; one of them is the sustained
+workload, which prints ``FIGURE sample_rate_pct N`` for the worst core.
