@@ -53,8 +53,9 @@ The ray, model-load and pixel ports follow the usual valid/ready rule: a
 transfer happens on a rising edge of ``clk`` at which both valid and ready are
 1. The sender holds valid and data until the transfer. Ready may rise and fall
 at any time and does not depend on valid in the same cycle. ``ray_ready`` and
-``load_ready`` come straight from registers, and ``pix_ready`` goes straight
-into one, so each can be timed with the budgets of the requirements.
+``load_ready`` come straight from registers, and ``pix_ready`` passes one gate
+into the enable of the pixel output register, so each can be timed with the
+budgets of the requirements.
 
 Scan chains 0 to 15 run through the cores (chain ``4c+k`` is chain ``k`` of
 ``u_core<c>``), and chains 16 to 19 through the top's own registers. In scan
@@ -207,7 +208,11 @@ Weight word ``k`` (0 to 15) of a model is 64 bytes, read by the MLP in cycle
 * for 40 <= ``b`` < 48: ``w2[k / 4][8 * (k % 4) + (b - 40)]``;
 * for ``b`` >= 48: unused, loaded as 0.
 
-A beat to an index beyond the target's last is accepted and discarded.
+A beat to an index beyond the target's last is accepted and discarded. The
+SRAMs have no write mask, so weight beats are written in pairs: the two
+quarters of a 32-byte half arrive in order, even quarter first, and the odd
+quarter writes both. An odd quarter that does not follow its even quarter is
+discarded.
 
 When beats are accepted
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,6 +257,12 @@ addr     name            kind  bits
 reorder buffer. ``STATUS.drained`` is 1 when no ray of the model that
 ``MODEL.live`` does not name is in a core. ``STATUS.paused`` is 1 when the
 core domain sees ``CTRL.run`` at 0. The counters wrap at 2\ :sup:`32`.
+``paddr[1:0]`` is ignored.
+
+A new ``STEP`` value reaches the cores only while ``STATUS.idle`` is 1 (or
+during a reset), so a ray never changes its step while it marches. A write of
+``STEP`` with rays in flight takes effect once the engine is idle. A write of
+``LOAD_TARGET`` = 1 also clears the cores' cached occupancy word.
 
 The writable registers live in the ``pclk`` domain, and the core domain holds
 a copy. A write reaches the copy within 8 ``pclk`` cycles. Status and counters
@@ -272,15 +283,20 @@ counters. Rays and pixels in flight are lost. The APB registers keep their
 values. When ``rst_n`` ends, the APB side sends its whole configuration again,
 and ``ray_ready`` and ``load_ready`` stay low until all four cores are out of
 reset and the configuration has reached them. While the core domain is in
-reset, as seen from ``pclk``, or waiting for that configuration, an APB access
-to any register but ``ID`` completes with ``pslverr`` = 1 and has no effect.
+reset, as seen from ``pclk``, or until the resent configuration has been
+acknowledged and a fresh status copy has arrived (about five APB accesses), an
+APB access to any register but ``ID`` completes with ``pslverr`` = 1 and has
+no effect. In this window unlisted addresses also give ``pslverr``.
 
 ``presetn`` alone returns the APB registers to their reset values and clears
 both ends of every crossing between the domains. The core domain's copy of the
 configuration returns to its reset values too, so dispatch pauses, and
 ``ray_ready`` and ``load_ready`` are low until the default configuration has
 arrived again. Rays already in the cores finish, and their pixels leave as
-usual. The ray queue and the counters keep their contents.
+usual. The ray queue, the load index and the counters keep their contents. An
+access whose setup phase falls while the end of ``presetn`` is still being
+synchronized (up to 4 ``pclk`` cycles after the pin rises) completes with
+``pslverr`` = 1 and has no effect.
 
 ``pix_valid`` is 0 during ``rst_n``. No port accepts a transfer while the
 logic behind it is in reset.
@@ -310,8 +326,9 @@ ray-queue SRAM                         is lost or reordered
 core write and in-order read of one    the write wins and the read waits a cycle; pixel order is
 reorder-buffer bank                    unchanged
 two cores writing reorder entries      one is chosen round robin, the others wait; order is free
-two encoder ports on one hash bank     the bank serves the oldest request, then the lower port;
-                                       order is free, since a feature sum does not depend on it
+two encoder ports on one hash bank     the bank serves the oldest request, then the lower port,
+                                       among ports not yet served that cycle; order is free,
+                                       since a feature sum does not depend on it
 weight write and MLP weight read       the write takes the cycle and the read waits; the rows
                                        written are never those being read (see model load)
 read and write of one ray in the       the read sees the written value through a bypass, so
