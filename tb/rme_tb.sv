@@ -1,0 +1,1398 @@
+// Self-checking top-level testbench of rme_top
+module rme_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rme_tb_pkg::*;
+
+  localparam int MAX_RAYS = 4096;
+  localparam int QUEUE_DEPTH = 8192;
+  localparam int GRACE = 8;
+  localparam int STALL_LIMIT = 200000;
+  localparam int SAMPLE_PERIOD = rme_pkg::SAMPLE_CYCLES;
+
+  // run settings
+  string test_name;
+  string case_root;
+  real clk_period;
+  real pclk_period;
+  real pclk_phase;
+  logic [31:0] seed;
+  logic clocks_on = 1'b0;
+
+  // clocks, resets and ports
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  logic ray_valid = 1'b0;
+  logic ray_ready;
+  logic [127:0] ray_data = '0;
+  logic load_valid = 1'b0;
+  logic load_ready;
+  logic [127:0] load_data = '0;
+  logic pix_valid;
+  logic pix_ready = 1'b0;
+  logic [63:0] pix_data;
+  logic [11:0] paddr;
+  logic psel;
+  logic penable;
+  logic pwrite;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic [19:0] scan_out;
+
+  rme_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .ray_valid(ray_valid),
+    .ray_ready(ray_ready),
+    .ray_data(ray_data),
+    .load_valid(load_valid),
+    .load_ready(load_ready),
+    .load_data(load_data),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(20'h0),
+    .scan_out(scan_out)
+  );
+
+  rme_tb_apb apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr)
+  );
+
+  rme_tb_protocol protocol (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .ray_valid(ray_valid),
+    .ray_ready(ray_ready),
+    .ray_data(ray_data),
+    .load_valid(load_valid),
+    .load_ready(load_ready),
+    .load_data(load_data),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .psel(psel),
+    .penable(penable),
+    .pready(pready),
+    .pslverr(pslverr)
+  );
+
+  // ---------------------------------------------------------------------------
+  // clocks
+
+  initial begin : core_clock
+    real edge_time;
+    wait (clocks_on);
+    edge_time = $realtime;
+    forever begin
+      edge_time = edge_time + clk_period / 2.0;
+      #(edge_time - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : apb_clock
+    real edge_time;
+    wait (clocks_on);
+    edge_time = $realtime + pclk_phase;
+    forever begin
+      #(edge_time - $realtime);
+      pclk = ~pclk;
+      edge_time = edge_time + pclk_period / 2.0;
+    end
+  end
+
+  longint cycle = 0;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // case files
+
+  logic [31:0] case_config [0:2];
+  logic [127:0] case_rays [0:MAX_RAYS-1];
+  logic [63:0] case_expect0 [0:MAX_RAYS-1];
+  logic [63:0] case_expect1 [0:MAX_RAYS-1];
+  logic [63:0] case_second0 [0:MAX_RAYS-1];
+  logic [63:0] case_second1 [0:MAX_RAYS-1];
+  logic [63:0] case_counts [0:MAX_RAYS-1];
+  logic [63:0] case_counts2 [0:MAX_RAYS-1];
+  logic [127:0] case_hash [0:HASH_BEATS-1];
+  logic [127:0] case_occ [0:OCC_BEATS-1];
+  logic [127:0] case_occ2 [0:OCC_BEATS-1];
+  logic [127:0] case_weight [0:WEIGHT_BEATS-1];
+  int case_n = 0;
+  logic [3:0] case_step = '0;
+  string case_name;
+
+  task automatic read_case(input string name, input bit second_grid);
+    string folder;
+    folder = {case_root, "/", name};
+    case_name = name;
+    case_config[1] = 32'h0;
+    $readmemh({folder, "/config.hex"}, case_config);
+    case_step = case_config[0][3:0];
+    case_n = int'(case_config[1]);
+    if (case_n <= 0 || case_n > MAX_RAYS) begin
+      finish_fail($sformatf("case %s: bad ray count %0d in %s/config.hex", name, case_n, folder));
+    end
+    $readmemh({folder, "/rays.hex"}, case_rays, 0, case_n - 1);
+    $readmemh({folder, "/expect0.hex"}, case_expect0, 0, case_n - 1);
+    $readmemh({folder, "/expect1.hex"}, case_expect1, 0, case_n - 1);
+    $readmemh({folder, "/counts.hex"}, case_counts, 0, case_n - 1);
+    $readmemh({folder, "/hash.hex"}, case_hash);
+    $readmemh({folder, "/occ.hex"}, case_occ);
+    $readmemh({folder, "/weights.hex"}, case_weight);
+    if (second_grid) begin
+      $readmemh({folder, "/occ2.hex"}, case_occ2);
+      $readmemh({folder, "/expect0_occ2.hex"}, case_second0, 0, case_n - 1);
+      $readmemh({folder, "/expect1_occ2.hex"}, case_second1, 0, case_n - 1);
+      $readmemh({folder, "/counts_occ2.hex"}, case_counts2, 0, case_n - 1);
+    end
+    $display("case %s: %0d rays, step shift %0d", name, case_n, case_step);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // errors and end of run
+
+  int errors = 0;
+  event never;
+
+  // $finish ends the run at the end of the time step, so the caller is parked
+  task automatic finish_fail(input string message);
+    $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, message, cycle, $realtime);
+    $finish;
+    @(never);
+  endtask
+
+  task automatic report_error(input string message);
+    errors = errors + 1;
+    $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+    if (errors >= 20) begin
+      finish_fail("too many errors");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ray stream, pixel stream and scoreboard
+
+  // rays accepted and not yet returned, by case index
+  int queue_ray [0:QUEUE_DEPTH-1];
+  logic [2:0] queue_expect [0:QUEUE_DEPTH-1];
+  longint queue_head = 0;
+  longint queue_tail = 0;
+
+  // ray driver
+  int ray_todo = 0;
+  int ray_next = 0;
+  logic [2:0] ray_expect = EXPECT_MODEL0;
+  int ray_gap_pct = 0;
+  int ray_current = 0;
+  logic [2:0] ray_current_expect = EXPECT_MODEL0;
+  logic [31:0] ray_random = 32'h1;
+
+  // pixel receiver
+  int pix_mode = PIX_ALWAYS;
+  int pix_pct = 100;
+  int pix_wait = 1;
+  int pix_seen = 0;
+  logic [31:0] pix_random = 32'h2;
+
+  // counts
+  longint rays_accepted = 0;
+  longint pixels_received = 0;
+  longint rays_since_reset = 0;
+  longint pixels_since_reset = 0;
+  longint samples_expected = 0;
+  longint drops_bound = 0;
+  logic samples_known = 1'b1;
+  longint last_progress = 0;
+  longint last_pixel_cycle = 0;
+  longint first_ray_after_reset = -1;
+  logic swap_seen = 1'b0;
+  longint swap_model0 = 0;
+  longint swap_model1 = 0;
+  logic rst_n_last = 1'b0;
+
+  task automatic receive_pixel(input logic [63:0] word);
+    int index;
+    logic [2:0] selection;
+    logic [63:0] expected;
+    logic [63:0] counts;
+    logic good;
+    if (queue_head == queue_tail) begin
+      report_error($sformatf("pixel %h with no ray outstanding", word));
+      return;
+    end
+    index = queue_ray[queue_head % QUEUE_DEPTH];
+    selection = queue_expect[queue_head % QUEUE_DEPTH];
+    queue_head = queue_head + 1;
+    pixels_received = pixels_received + 1;
+    pixels_since_reset = pixels_since_reset + 1;
+    last_pixel_cycle = cycle;
+    counts = case_counts[index];
+    good = 1'b1;
+    expected = case_expect0[index];
+
+    case (selection)
+      EXPECT_MODEL0: begin
+        expected = case_expect0[index];
+        good = word == expected;
+        samples_expected = samples_expected + longint'(counts[15:0]);
+        drops_bound = drops_bound + longint'(counts[31:16]);
+      end
+      EXPECT_MODEL1: begin
+        expected = case_expect1[index];
+        good = word == expected;
+        samples_expected = samples_expected + longint'(counts[47:32]);
+        drops_bound = drops_bound + longint'(counts[63:48]);
+      end
+      EXPECT_SECOND0: begin
+        expected = case_second0[index];
+        good = word == expected;
+        samples_expected = samples_expected + longint'(case_counts2[index][15:0]);
+        drops_bound = drops_bound + longint'(case_counts2[index][31:16]);
+      end
+      EXPECT_SECOND1: begin
+        expected = case_second1[index];
+        good = word == expected;
+        samples_expected = samples_expected + longint'(case_counts2[index][47:32]);
+        drops_bound = drops_bound + longint'(case_counts2[index][63:48]);
+      end
+      EXPECT_SWAP: begin
+        if (!swap_seen && word == case_expect0[index]) begin
+          swap_model0 = swap_model0 + 1;
+          samples_expected = samples_expected + longint'(counts[15:0]);
+          drops_bound = drops_bound + longint'(counts[31:16]);
+        end else if (word == case_expect1[index]) begin
+          if (!swap_seen) begin
+            $display("cycle %0d: first pixel of model 1 after %0d pixels of model 0", cycle, swap_model0);
+          end
+          swap_seen = 1'b1;
+          swap_model1 = swap_model1 + 1;
+          samples_expected = samples_expected + longint'(counts[47:32]);
+          drops_bound = drops_bound + longint'(counts[63:48]);
+        end else begin
+          good = 1'b0;
+          if (swap_seen && word == case_expect0[index]) begin
+            report_error($sformatf("ray %0d rendered with model 0 after the swap to model 1", index));
+          end
+          expected = swap_seen ? case_expect1[index] : case_expect0[index];
+        end
+      end
+      default: begin
+        expected = {8'h00, case_rays[index][119:96], 32'h0};
+        good = word[63:32] == expected[63:32];
+        samples_known = 1'b0;
+      end
+    endcase
+
+    if (!good) begin
+      report_error($sformatf("ray %0d (pixel %0d, check %0d): got %h, expected %h",
+                             index, case_rays[index][119:96], selection, word, expected));
+    end
+  endtask
+
+  // Outputs of the design, captured a quarter period after a rising edge,
+  // are the values that the next rising edge samples.
+  logic ray_ready_seen = 1'b0;
+  logic load_ready_seen = 1'b0;
+  logic pix_valid_seen = 1'b0;
+  logic [63:0] pix_data_seen = '0;
+
+  // Gate-level runs start from random state, so no transfer counts before
+  // both resets have been low for GRACE cycles.
+  int core_reset_cycles = 0;
+  int apb_reset_cycles = 0;
+  logic core_reset_acted = 1'b0;
+  logic apb_reset_acted = 1'b0;
+  logic ports_live = 1'b0;
+
+  // Inputs move a quarter period after the rising edge, never on it.
+  always @(posedge clk) begin : streams
+    #(clk_period / 4.0);
+
+    core_reset_cycles = rst_n ? 0 : core_reset_cycles + 1;
+    apb_reset_cycles = presetn ? 0 : apb_reset_cycles + 1;
+    if (core_reset_cycles >= GRACE) begin
+      core_reset_acted = 1'b1;
+    end
+    if (apb_reset_cycles >= GRACE) begin
+      apb_reset_acted = 1'b1;
+    end
+    ports_live = core_reset_acted && apb_reset_acted;
+
+    // the end of rst_n drops every ray and pixel in flight
+    if (rst_n && !rst_n_last) begin
+      queue_head = queue_tail;
+      rays_since_reset = 0;
+      pixels_since_reset = 0;
+      samples_expected = 0;
+      drops_bound = 0;
+      samples_known = 1'b1;
+      first_ray_after_reset = -1;
+    end
+    rst_n_last = rst_n;
+
+    // pixel transfer
+    if (pix_valid_seen && pix_ready) begin
+      receive_pixel(pix_data_seen);
+      last_progress = cycle;
+    end
+
+    // ray transfer
+    if (ray_valid && ray_ready_seen) begin
+      queue_ray[queue_tail % QUEUE_DEPTH] = ray_current;
+      queue_expect[queue_tail % QUEUE_DEPTH] = ray_current_expect;
+      queue_tail = queue_tail + 1;
+      if (queue_tail - queue_head > QUEUE_DEPTH) begin
+        finish_fail("scoreboard overflow");
+      end
+      rays_accepted = rays_accepted + 1;
+      rays_since_reset = rays_since_reset + 1;
+      if (first_ray_after_reset < 0) begin
+        first_ray_after_reset = cycle;
+      end
+      last_progress = cycle;
+    end
+
+    // next ray
+    if (!ray_valid || ray_ready_seen) begin
+      ray_random = next_random(ray_random);
+      if (ray_todo > 0 && int'(ray_random % 100) >= ray_gap_pct) begin
+        ray_valid = 1'b1;
+        ray_data = case_rays[ray_next];
+        ray_current = ray_next;
+        ray_current_expect = ray_expect;
+        ray_next = (ray_next + 1) % case_n;
+        ray_todo = ray_todo - 1;
+      end else begin
+        ray_valid = 1'b0;
+      end
+    end
+
+    // pix_ready pattern
+    pix_random = next_random(pix_random);
+    case (pix_mode)
+      PIX_ALWAYS: pix_ready = 1'b1;
+      PIX_RANDOM: pix_ready = int'(pix_random % 100) < pix_pct;
+      PIX_HOLD: pix_ready = 1'b0;
+      default: begin
+        pix_seen = (pix_valid && rst_n) ? pix_seen + 1 : 0;
+        if (pix_seen > pix_wait) begin
+          pix_ready = 1'b1;
+          pix_mode = PIX_ALWAYS;
+          $display("cycle %0d: pix_ready rises after pix_valid was high for %0d cycles", cycle, pix_seen);
+        end else begin
+          pix_ready = 1'b0;
+        end
+      end
+    endcase
+
+    ray_ready_seen = ray_ready && ports_live;
+    pix_valid_seen = pix_valid && ports_live;
+    pix_data_seen = pix_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // model-load stream
+
+  int load_todo = 0;
+  int load_source = SOURCE_HASH;
+  int load_position = 0;
+  int load_gap_pct = 0;
+  longint loads_accepted = 0;
+  longint load_accept_cycle = 0;
+  logic [31:0] load_random = 32'h3;
+
+  function automatic logic [127:0] beat_of(input int source, input int position);
+    logic [127:0] beat;
+    logic [31:0] state;
+    case (source)
+      SOURCE_HASH: beat = case_hash[position % HASH_BEATS];
+      SOURCE_OCC: beat = case_occ[position % OCC_BEATS];
+      SOURCE_WEIGHT: beat = case_weight[position % WEIGHT_BEATS];
+      SOURCE_OCC2: beat = case_occ2[position % OCC_BEATS];
+      default: begin
+        state = 32'h9E37_79B9 ^ position;
+        for (int i = 0; i < 4; i++) begin
+          state = next_random(state);
+          beat[32*i +: 32] = state;
+        end
+      end
+    endcase
+    return beat;
+  endfunction
+
+  always @(posedge clk) begin : loads
+    #(clk_period / 4.0);
+    if (load_valid && load_ready_seen) begin
+      loads_accepted = loads_accepted + 1;
+      load_accept_cycle = cycle;
+      last_progress = cycle;
+    end
+    if (!load_valid || load_ready_seen) begin
+      load_random = next_random(load_random);
+      if (load_todo > 0 && int'(load_random % 100) >= load_gap_pct) begin
+        load_valid = 1'b1;
+        load_data = beat_of(load_source, load_position);
+        load_position = load_position + 1;
+        load_todo = load_todo - 1;
+      end else begin
+        load_valid = 1'b0;
+      end
+    end
+    load_ready_seen = load_ready && ports_live;
+  end
+
+  // ---------------------------------------------------------------------------
+  // waits
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(input int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic wait_pixels(input longint count);
+    longint target;
+    target = pixels_received + count;
+    last_progress = cycle;
+    while (pixels_received < target) begin
+      @(posedge clk);
+      if (cycle - last_progress > STALL_LIMIT) begin
+        finish_fail($sformatf("no progress while waiting for %0d more pixels", target - pixels_received));
+      end
+    end
+  endtask
+
+  task automatic stop_rays();
+    ray_todo = 0;
+  endtask
+
+  task automatic send_rays(input int first, input int count, input logic [2:0] expect_selection);
+    ray_next = first % case_n;
+    ray_expect = expect_selection;
+    ray_todo = count;
+  endtask
+
+  // every ray sent has returned its pixel
+  task automatic wait_done();
+    last_progress = cycle;
+    while (ray_todo > 0 || ray_valid || queue_head != queue_tail) begin
+      @(posedge clk);
+      if (cycle - last_progress > STALL_LIMIT) begin
+        finish_fail($sformatf("no progress: %0d rays to send, %0d pixels missing",
+                              ray_todo, queue_tail - queue_head));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB
+
+  logic [31:0] shadow [1:5];
+  int apb_resets = 0;
+
+  task automatic reset_shadow();
+    for (int i = 1; i <= 5; i++) begin
+      shadow[i] = 32'h0;
+    end
+  endtask
+
+  always @(negedge presetn) begin
+    reset_shadow();
+    apb_resets = apb_resets + 1;
+  end
+
+  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    logic aborted;
+    int resets_before;
+    resets_before = apb_resets;
+    apb.transfer(write, address, wdata, rdata, error, aborted);
+    if (aborted || apb_resets != resets_before) begin
+      error = 1'b1;
+    end else if (write && !error && address >= ADDR_CTRL && address <= ADDR_LOAD_ADDR && address[1:0] == 2'b00) begin
+      shadow[address[4:2]] = wdata & WRITE_MASK[address[4:2]];
+    end
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(1'b1, address, value, rdata, error);
+    if (error) begin
+      report_error($sformatf("pslverr on a write of %h to %h", value, address));
+    end
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    apb_access(1'b0, address, 32'h0, value, error);
+    if (error) begin
+      report_error($sformatf("pslverr on a read of %h", address));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    read_reg(address, rdata);
+    if (rdata !== value) begin
+      report_error($sformatf("register %h reads %h, expected %h", address, rdata, value));
+    end
+  endtask
+
+  task automatic expect_error(input logic write, input logic [11:0] address, input logic [31:0] value,
+                              input string where);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(write, address, value, rdata, error);
+    if (!error) begin
+      report_error($sformatf("%s: %s of %h completed without pslverr", where, write ? "write" : "read", address));
+    end
+  endtask
+
+  task automatic check_registers();
+    expect_reg(ADDR_ID, ID_VALUE);
+    for (int i = 1; i <= 5; i++) begin
+      expect_reg(12'(4 * i), shadow[i]);
+    end
+  endtask
+
+  // polls until accesses complete without pslverr again
+  task automatic wait_config();
+    logic [31:0] rdata;
+    logic error;
+    for (int i = 0; i < 200; i++) begin
+      apb_access(1'b0, ADDR_STATUS, 32'h0, rdata, error);
+      if (!error) begin
+        return;
+      end
+    end
+    finish_fail("APB accesses still end with pslverr 200 accesses after reset");
+  endtask
+
+  task automatic wait_status(input int bit_index, input logic value, input int limit);
+    logic [31:0] rdata;
+    for (int i = 0; i < limit; i++) begin
+      read_reg(ADDR_STATUS, rdata);
+      if (rdata[bit_index] == value) begin
+        return;
+      end
+    end
+    finish_fail($sformatf("STATUS bit %0d not %b after %0d reads (STATUS %h, %0d pixels missing)",
+                          bit_index, value, limit, rdata, queue_tail - queue_head));
+  endtask
+
+  // register writes reach the core domain within 8 pclk cycles
+  task automatic settle();
+    wait_pclk(10);
+  endtask
+
+  task automatic configure(input logic [3:0] step, input logic model);
+    write_reg(ADDR_STEP, {28'h0, step});
+    write_reg(ADDR_MODEL, {31'h0, model});
+    settle();
+  endtask
+
+  task automatic set_run(input logic run);
+    write_reg(ADDR_CTRL, {31'h0, run});
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // model load
+
+  task automatic start_load(input int target, input int first, input int source, input int position,
+                            input int count);
+    write_reg(ADDR_LOAD_TARGET, target);
+    write_reg(ADDR_LOAD_ADDR, first);
+    settle();
+    load_source = source;
+    load_position = position;
+    load_todo = count;
+  endtask
+
+  task automatic wait_loads(input longint target_count, input int limit);
+    longint start;
+    start = cycle;
+    while (loads_accepted < target_count) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        finish_fail($sformatf("load stalled: %0d beats of %0d accepted", loads_accepted, target_count));
+      end
+    end
+    while (load_valid) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic load_beats(input int target, input int first, input int source, input int position,
+                            input int count);
+    longint target_count;
+    longint start;
+    target_count = loads_accepted + count;
+    start_load(target, first, source, position, count);
+    start = cycle;
+    wait_loads(target_count, 20 * count + 20000);
+    if (count > 1) begin
+      $display("load: %0d beats of target %0d in %0d cycles", count, target, load_accept_cycle - start + 1);
+    end
+  endtask
+
+  task automatic load_all();
+    load_beats(TARGET_HASH, 0, SOURCE_HASH, 0, HASH_BEATS);
+    load_beats(TARGET_OCC, 0, SOURCE_OCC, 0, OCC_BEATS);
+    load_beats(TARGET_WEIGHT, 0, SOURCE_WEIGHT, 0, WEIGHT_BEATS);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // resets
+
+  logic [31:0] test_random = 32'h4;
+
+  function automatic int random_below(input int limit);
+    test_random = next_random(test_random);
+    return int'(test_random % limit);
+  endfunction
+
+  // a fraction of a clock period, so that resets fall at any phase
+  task automatic random_delay();
+    #(random_below(1000) * 0.001 * clk_period);
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    reset_shadow();
+    #(6.0 * pclk_period);
+    random_delay();
+    presetn = 1'b1;
+    #(random_below(20) * 0.5);
+    rst_n = 1'b1;
+    wait_pclk(4);
+    wait_config();
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // final checks of a run
+
+  task automatic check_counters();
+    logic [31:0] value;
+    longint samples;
+    longint drops;
+    wait_done();
+    wait_pclk(12);
+    read_reg(ADDR_STATUS, value);
+    if (value[3:0] !== {~shadow[1][0], 3'b111}) begin
+      report_error($sformatf("STATUS reads %h when idle, expected %h", value, {28'h0, ~shadow[1][0], 3'b111}));
+    end
+    expect_reg(ADDR_RAY_COUNT, rays_since_reset[31:0]);
+    expect_reg(ADDR_PIXEL_COUNT, pixels_since_reset[31:0]);
+    samples = 0;
+    drops = 0;
+    for (int core = 0; core < 4; core++) begin
+      read_reg(ADDR_SAMPLES + 12'(4 * core), value);
+      samples = samples + value;
+      read_reg(ADDR_DROPS + 12'(4 * core), value);
+      drops = drops + value;
+    end
+    $display("counters: %0d rays, %0d pixels, %0d samples composited, %0d dropped",
+             rays_since_reset, pixels_since_reset, samples, drops);
+    if (samples_known) begin
+      if (samples != samples_expected) begin
+        report_error($sformatf("SAMPLES0..3 add up to %0d, the case gives %0d", samples, samples_expected));
+      end
+      if (drops > drops_bound) begin
+        report_error($sformatf("DROPS0..3 add up to %0d, more than the bound %0d", drops, drops_bound));
+      end
+    end
+    check_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: sustained rate
+
+  task automatic read_core_counters(output longint samples [4], output longint drops [4],
+                                    output longint when [4]);
+    logic [31:0] value;
+    for (int core = 0; core < 4; core++) begin
+      read_reg(ADDR_SAMPLES + 12'(4 * core), value);
+      samples[core] = value;
+      when[core] = cycle;
+    end
+    for (int core = 0; core < 4; core++) begin
+      read_reg(ADDR_DROPS + 12'(4 * core), value);
+      drops[core] = value;
+    end
+  endtask
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint samples_start [4];
+    longint samples_end [4];
+    longint drops_start [4];
+    longint drops_end [4];
+    longint when_start [4];
+    longint when_end [4];
+    longint worst;
+    longint rate;
+    longint dropped;
+    longint fill;
+
+    read_case("workload", 1'b0);
+    power_on();
+    load_all();
+    configure(case_step, 1'b0);
+    pix_mode = PIX_ALWAYS;
+    set_run(1'b1);
+    start_cycle = cycle;
+    send_rays(0, case_n, EXPECT_MODEL0);
+
+    // window opens once every core holds rays and the queue backs up
+    fill = (case_n / 2 < 320) ? case_n / 2 : 320;
+    last_progress = cycle;
+    while (rays_accepted - pixels_received < fill && ray_todo > 0) begin
+      @(posedge clk);
+      if (cycle - last_progress > STALL_LIMIT) begin
+        finish_fail("no progress while filling the engine");
+      end
+    end
+    wait_clk(2000);
+    if (ray_todo == 0) begin
+      report_error("the ray supply ran out before the measurement window opened");
+    end
+    read_core_counters(samples_start, drops_start, when_start);
+
+    // window closes when the last ray enters the queue
+    last_progress = cycle;
+    while (ray_todo > 0 || ray_valid) begin
+      @(posedge clk);
+      if (cycle - last_progress > STALL_LIMIT) begin
+        finish_fail("no progress in the measurement window");
+      end
+    end
+    read_core_counters(samples_end, drops_end, when_end);
+
+    worst = -1;
+    dropped = 0;
+    for (int core = 0; core < 4; core++) begin
+      rate = (samples_end[core] - samples_start[core]) * SAMPLE_PERIOD * 100 / (when_end[core] - when_start[core]);
+      $display("core %0d: %0d samples in %0d cycles, %0d samples dropped", core,
+               samples_end[core] - samples_start[core], when_end[core] - when_start[core],
+               drops_end[core] - drops_start[core]);
+      if (worst < 0 || rate < worst) begin
+        worst = rate;
+      end
+      dropped = dropped + drops_end[core] - drops_start[core];
+    end
+
+    wait_done();
+    $display("FIGURE sample_rate_pct %0d", worst);
+    $display("FIGURE dropped_samples %0d", dropped);
+    $display("FIGURE cycles %0d", last_pixel_cycle - start_cycle);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_clk: rst_n alone in mid-traffic, twice
+
+  task automatic core_reset_in_traffic(input bit second, input logic [2:0] selection);
+    longint release_cycle;
+    rst_n = 1'b0;
+    $display("cycle %0d: rst_n asserted with %0d rays outstanding", cycle, queue_tail - queue_head);
+    wait_pclk(6);
+
+    // rays wait at the port for the end of the reset
+    send_rays(ray_next, 32, selection);
+
+    // the good beat of model 0 waits at the load port
+    if (second) begin
+      load_source = SOURCE_WEIGHT;
+      load_position = 0;
+      load_todo = 1;
+    end
+
+    // accesses while the core domain is in reset
+    if (!second) begin
+      expect_error(1'b0, ADDR_CTRL, 32'h0, "during rst_n");
+      expect_error(1'b1, ADDR_STEP, {28'h0, case_step ^ 4'h5}, "during rst_n");
+      expect_reg(ADDR_ID, ID_VALUE);
+      expect_error(1'b0, ADDR_STATUS, 32'h0, "during rst_n");
+    end else begin
+      expect_reg(ADDR_ID, ID_VALUE);
+      expect_error(1'b1, ADDR_MODEL, 32'h0, "during rst_n");
+      expect_error(1'b0, ADDR_LOAD_ADDR, 32'h0, "during rst_n");
+      expect_error(1'b1, ADDR_CTRL, 32'h0, "during rst_n");
+    end
+    wait_pclk(4);
+    random_delay();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    $display("cycle %0d: rst_n released", cycle);
+
+    // the first access after the reset still finds the configuration on its way
+    expect_error(1'b0, ADDR_STEP, 32'h0, "first access after rst_n");
+    wait_config();
+    check_registers();
+    while (first_ray_after_reset < 0) begin
+      @(posedge clk);
+      if (cycle - release_cycle > 20000) begin
+        finish_fail("ray_ready did not rise after rst_n");
+      end
+    end
+    $display("cycle %0d: first ray accepted, %0d cycles after rst_n ended", first_ray_after_reset,
+             first_ray_after_reset - release_cycle);
+  endtask
+
+  task automatic test_reset_clk();
+    longint loads_before;
+
+    read_case("basic", 1'b0);
+    power_on();
+    load_all();
+    configure(case_step, 1'b0);
+    write_reg(ADDR_LOAD_TARGET, TARGET_OCC);
+    write_reg(ADDR_LOAD_ADDR, 5);
+    set_run(1'b1);
+
+    // first reset, while the pixel port is held and the engine backs up
+    pix_mode = PIX_RANDOM;
+    pix_pct = 70;
+    send_rays(0, 96, EXPECT_MODEL0);
+    wait_pixels(8);
+    pix_mode = PIX_HOLD;
+    wait_clk(300 + random_below(200));
+    random_delay();
+    core_reset_in_traffic(1'b0, EXPECT_MODEL0);
+    pix_mode = PIX_RANDOM;
+    wait_done();
+
+    // another register history: model 1 live, weights of model 0 as target
+    write_reg(ADDR_STEP, 32'h0);
+    write_reg(ADDR_CTRL, 32'h0);
+    write_reg(ADDR_MODEL, 32'h1);
+    write_reg(ADDR_STEP, {28'h0, case_step});
+    set_run(1'b1);
+    load_beats(TARGET_WEIGHT, 0, SOURCE_NOISE, 0, 1);
+    write_reg(ADDR_LOAD_ADDR, 0);
+    settle();
+    send_rays(7, 96, EXPECT_MODEL1);
+    wait_pixels(8);
+
+    // second reset
+    random_delay();
+    loads_before = loads_accepted;
+    core_reset_in_traffic(1'b1, EXPECT_MODEL1);
+    wait_loads(loads_before + 1, 20000);
+    $display("cycle %0d: weight beat accepted after rst_n", load_accept_cycle);
+    wait_done();
+
+    // model 0 again, with the beat written after the reset
+    write_reg(ADDR_MODEL, 32'h0);
+    settle();
+    send_rays(0, case_n, EXPECT_MODEL0);
+    wait_done();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_apb: presetn alone in mid-traffic
+
+  task automatic test_reset_apb();
+    logic [31:0] rdata;
+    logic error;
+    longint pixels_paused;
+
+    read_case("basic", 1'b0);
+    power_on();
+    load_all();
+    configure(case_step, 1'b0);
+    write_reg(ADDR_LOAD_TARGET, TARGET_OCC);
+    write_reg(ADDR_LOAD_ADDR, 9);
+    set_run(1'b1);
+    pix_mode = PIX_RANDOM;
+    pix_pct = 80;
+    send_rays(0, 448, EXPECT_MODEL0);
+    wait_pixels(1 + random_below(8));
+
+    random_delay();
+    presetn = 1'b0;
+    $display("cycle %0d: presetn asserted", cycle);
+    wait_pclk(6);
+    random_delay();
+    presetn = 1'b1;
+
+    // first access in the first pclk cycle after the reset
+    apb_access(1'b1, ADDR_STEP, {28'h0, case_step}, rdata, error);
+    $display("first write after presetn: pslverr %b", error);
+    check_registers();
+
+    // dispatch pauses and the rays in the cores finish
+    wait_status(STATUS_PAUSED, 1'b1, 50);
+    wait_status(STATUS_IDLE, 1'b1, 500);
+    wait_clk(600);
+    pixels_paused = pixels_received;
+    wait_clk(3000);
+    if (pixels_received != pixels_paused) begin
+      report_error("pixels still leave while dispatch is paused after presetn");
+    end
+    if (queue_tail == queue_head) begin
+      report_error("no ray waits in the queue after presetn");
+    end
+    $display("cycle %0d: paused with %0d rays waiting", cycle, queue_tail - queue_head);
+
+    // reprogram and go on
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+    wait_done();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_both: resets at minimum length around an APB write
+
+  task automatic sweep_point(input int kind, input real offset);
+    real length;
+    logic [31:0] rdata;
+    logic error;
+    logic [3:0] new_step;
+    longint release_cycle;
+
+    // running engine with a few rays in flight
+    wait_config();
+    if (shadow[1] != 32'h1) begin
+      configure(case_step, 1'b0);
+      set_run(1'b1);
+    end
+    send_rays(random_below(case_n), 4 + random_below(6), EXPECT_INDEX);
+    wait_clk(random_below(100));
+
+    new_step = shadow[2][3:0] ^ 4'h1;
+    length = 4.0 * pclk_period + 0.001;
+    if (length < 40.0) begin
+      length = 40.0;
+    end
+    @(posedge pclk);
+    fork
+      apb_access(1'b1, ADDR_STEP, {28'h0, new_step}, rdata, error);
+      begin
+        #(pclk_period + offset);
+        if (kind != 2) begin
+          rst_n = 1'b0;
+        end
+        if (kind != 1) begin
+          presetn = 1'b0;
+        end
+        #(length);
+        rst_n = 1'b1;
+        presetn = 1'b1;
+      end
+    join
+    release_cycle = cycle;
+
+    // registers after the reset
+    wait_pclk(4);
+    wait_config();
+    check_registers();
+    wait_status(STATUS_READY, 1'b1, 50);
+  endtask
+
+  task automatic test_reset_both();
+    int points;
+    real offset;
+
+    read_case("basic", 1'b0);
+    power_on();
+    load_all();
+    pix_mode = PIX_RANDOM;
+    pix_pct = 80;
+
+    // both resets, rst_n alone and presetn alone
+    for (int kind = 0; kind < 3; kind++) begin
+      points = 0;
+      for (int whole = -1; whole <= 6; whole++) begin
+        sweep_point(kind, whole * pclk_period);
+        points++;
+      end
+      for (int step = 1; step <= 12; step += 2) begin
+        sweep_point(kind, 2.0 * pclk_period + step * clk_period);
+        points++;
+      end
+      $display("cycle %0d: %0d reset points of kind %0d done", cycle, points, kind);
+    end
+
+    // full check of a short render
+    wait_config();
+    stop_rays();
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+    wait_done();
+    send_rays(0, case_n, EXPECT_MODEL0);
+    wait_done();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // backpressure: random stalls on every port
+
+  task automatic test_backpressure();
+    read_case("basic", 1'b0);
+    power_on();
+    load_gap_pct = 40;
+    load_all();
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+
+    // unlisted addresses and reserved bits
+    expect_reg(12'h024, 32'h0);
+    expect_reg(12'h03C, 32'h0);
+    expect_reg(12'h060, 32'h0);
+    expect_reg(12'hFFC, 32'h0);
+    write_reg(12'h030, 32'hFFFF_FFFF);
+    write_reg(ADDR_STEP, {28'hFFFF_FFF, case_step});
+    check_registers();
+
+    ray_gap_pct = 30;
+    pix_mode = PIX_RANDOM;
+    pix_pct = 50;
+    send_rays(0, 3 * case_n, EXPECT_MODEL0);
+    wait_pixels(case_n / 2);
+
+    // a long stall fills the reorder buffer, then every core drains at once
+    pix_mode = PIX_HOLD;
+    wait_clk(3000);
+    pix_mode = PIX_ALWAYS;
+    wait_pixels(case_n / 4);
+    pix_pct = 15;
+    pix_mode = PIX_RANDOM;
+    wait_pixels(case_n / 2);
+    pix_pct = 90;
+    ray_gap_pct = 70;
+    wait_done();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // swap: model swap with rays in flight
+
+  task automatic test_swap();
+    logic [31:0] status;
+    longint loads_before;
+    longint accepted_at;
+    int drained_low;
+    int late_reads;
+
+    read_case("swap", 1'b0);
+    power_on();
+    load_all();
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+    wait_status(STATUS_DRAINED, 1'b1, 10);
+
+    pix_mode = PIX_RANDOM;
+    pix_pct = 80;
+    send_rays(0, 4 * case_n, EXPECT_SWAP);
+    while (rays_accepted < case_n + case_n / 4) begin
+      @(posedge clk);
+    end
+    write_reg(ADDR_MODEL, 32'h1);
+    settle();
+
+    // the old model's weights are overwritten with noise, which no pixel may show
+    loads_before = loads_accepted;
+    start_load(TARGET_WEIGHT, 0, SOURCE_NOISE, 0, MODEL_BEATS);
+    drained_low = 0;
+    while (loads_accepted == loads_before) begin
+      read_reg(ADDR_STATUS, status);
+      if (!status[STATUS_DRAINED]) begin
+        drained_low++;
+      end
+      if (drained_low > 2000) begin
+        finish_fail("STATUS.drained stays 0 after the swap");
+      end
+    end
+    accepted_at = load_accept_cycle;
+    $display("cycle %0d: first beat of the old model accepted after %0d reads of drained = 0",
+             accepted_at, drained_low);
+    if (drained_low == 0) begin
+      report_error("STATUS.drained never read 0 while rays of the old model were in flight");
+    end
+
+    // once the beat went in, drained stays 1
+    wait_pclk(10);
+    for (late_reads = 0; late_reads < 4; late_reads++) begin
+      read_reg(ADDR_STATUS, status);
+      if (!status[STATUS_DRAINED]) begin
+        report_error("STATUS.drained reads 0 after the old model's weights were accepted");
+      end
+    end
+    wait_loads(loads_before + MODEL_BEATS, 20000);
+    wait_done();
+    $display("swap: %0d pixels of model 0, then %0d of model 1", swap_model0, swap_model1);
+    if (!swap_seen || swap_model0 == 0) begin
+      report_error("the swap did not show in the pixels");
+    end
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // loads_busy: loads held while rendering, then occupancy reload
+
+  task automatic held_beat(input int target, input int first, input int source, input int position,
+                           input string what);
+    longint loads_before;
+    longint released;
+    loads_before = loads_accepted;
+    start_load(target, first, source, position, 1);
+    wait_done();
+    wait_clk(1500);
+    if (loads_accepted != loads_before) begin
+      report_error($sformatf("%s accepted at cycle %0d while CTRL.run = 1", what, load_accept_cycle));
+    end
+    released = cycle;
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_loads(loads_before + 1, 5000);
+    $display("cycle %0d: %s accepted %0d cycles after the write of CTRL.run = 0 began", load_accept_cycle,
+             what, load_accept_cycle - released);
+  endtask
+
+  task automatic test_loads_busy();
+    longint loads_before;
+
+    read_case("occ_reload", 1'b1);
+    power_on();
+    load_all();
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+    pix_mode = PIX_RANDOM;
+    pix_pct = 80;
+
+    // a hash beat sent while rays march, rewritten with its own data
+    send_rays(0, case_n, EXPECT_MODEL0);
+    while (rays_accepted < case_n / 4) begin
+      @(posedge clk);
+    end
+    held_beat(TARGET_HASH, 37, SOURCE_HASH, 37, "hash beat");
+
+    // a beat of the live model while idle and running
+    set_run(1'b1);
+    held_beat(TARGET_WEIGHT, 5, SOURCE_WEIGHT, 5, "live-model weight beat");
+
+    // occupancy reload over the cached word
+    set_run(1'b1);
+    send_rays(0, case_n, EXPECT_MODEL0);
+    while (rays_accepted < case_n + case_n / 4 && ray_todo > 0) begin
+      @(posedge clk);
+    end
+    loads_before = loads_accepted;
+    start_load(TARGET_OCC, 0, SOURCE_OCC2, 0, OCC_BEATS);
+    wait_done();
+    wait_clk(1000);
+    if (loads_accepted != loads_before) begin
+      report_error($sformatf("occupancy beat accepted at cycle %0d while CTRL.run = 1", load_accept_cycle));
+    end
+    set_run(1'b0);
+    wait_loads(loads_before + OCC_BEATS, 20000);
+    set_run(1'b1);
+    send_rays(0, case_n, EXPECT_SECOND0);
+    wait_done();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // retire and zero
+
+  task automatic test_stream(input string name, input int passes);
+    read_case(name, 1'b0);
+    power_on();
+    load_all();
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+    pix_mode = PIX_RANDOM;
+    pix_pct = 90;
+    send_rays(0, passes * case_n, EXPECT_MODEL0);
+    wait_done();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // first_cycle: transfers in the first cycle after each reset
+
+  localparam int LEVEL0_BEATS = 32;
+
+  task automatic wait_first_hash(input longint loads_before, input int count);
+    wait_loads(loads_before + count, 40000);
+    $display("cycle %0d: last of %0d hash beats accepted", load_accept_cycle, count);
+  endtask
+
+  task automatic first_cycle_render();
+    if (shadow[2] != {28'h0, case_step}) begin
+      configure(case_step, 1'b0);
+    end
+    set_run(1'b1);
+    wait_done();
+    send_rays(1, case_n - 1, EXPECT_MODEL0);
+    wait_done();
+  endtask
+
+  task automatic arm_first_cycle(input int count);
+    load_source = SOURCE_HASH;
+    load_position = 0;
+    load_todo = count;
+    send_rays(0, 1, EXPECT_MODEL0);
+    pix_mode = PIX_FIRST;
+    pix_wait = 1 + random_below(6);
+  endtask
+
+  task automatic test_first_cycle();
+    longint loads_before;
+
+    read_case("basic", 1'b0);
+
+    // power-on reset with a ray and the first hash beat waiting
+    loads_before = loads_accepted;
+    arm_first_cycle(HASH_BEATS);
+    power_on();
+    wait_first_hash(loads_before, HASH_BEATS);
+    load_beats(TARGET_OCC, 0, SOURCE_OCC, 0, OCC_BEATS);
+    load_beats(TARGET_WEIGHT, 0, SOURCE_WEIGHT, 0, WEIGHT_BEATS);
+    first_cycle_render();
+
+    // rst_n alone; bank 0's level-0 words (beats 0 to 31) are spoilt first
+    // and reloaded after the reset, so a lost or misplaced first beat shows
+    set_run(1'b0);
+    load_beats(TARGET_HASH, 0, SOURCE_NOISE, 0, LEVEL0_BEATS);
+    write_reg(ADDR_LOAD_ADDR, 0);
+    settle();
+    random_delay();
+    rst_n = 1'b0;
+    wait_clk(2 * GRACE);
+    loads_before = loads_accepted;
+    arm_first_cycle(LEVEL0_BEATS);
+    wait_pclk(5);
+    random_delay();
+    rst_n = 1'b1;
+    wait_config();
+    check_registers();
+    wait_first_hash(loads_before, LEVEL0_BEATS);
+    first_cycle_render();
+
+    // presetn alone; the load index is put back to 0 first, since only rst_n
+    // and writes of LOAD_ADDR set it
+    set_run(1'b0);
+    load_beats(TARGET_HASH, 0, SOURCE_NOISE, 0, LEVEL0_BEATS);
+    write_reg(ADDR_LOAD_ADDR, 0);
+    settle();
+    random_delay();
+    presetn = 1'b0;
+    wait_clk(2 * GRACE);
+    loads_before = loads_accepted;
+    arm_first_cycle(LEVEL0_BEATS);
+    wait_pclk(5);
+    random_delay();
+    presetn = 1'b1;
+    wait_pclk(4);
+    check_registers();
+    wait_first_hash(loads_before, LEVEL0_BEATS);
+    first_cycle_render();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // run selection
+
+  initial begin : main
+    real limit_us;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 0.7407;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 32'h0;
+    end
+
+    // pclk phase and period offset differ from run to run
+    test_random = text_hash(test_name) ^ seed;
+    pclk_phase = random_below(10000) * 0.001;
+    pclk_period = 10.0 + (random_below(101) - 50) * 0.001;
+    ray_random = text_hash({test_name, "ray"}) ^ seed;
+    pix_random = text_hash({test_name, "pix"}) ^ seed;
+    load_random = text_hash({test_name, "load"}) ^ seed;
+    $display("test %s: clk %0.4f ns, pclk %0.3f ns with phase %0.3f ns", test_name, clk_period,
+             pclk_period, pclk_phase);
+    clocks_on = 1'b1;
+
+    limit_us = 4000.0;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        finish_fail("watchdog");
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "reset_clk": test_reset_clk();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      "backpressure": test_backpressure();
+      "swap": test_swap();
+      "loads_busy": test_loads_busy();
+      "retire": test_stream("retire", 2);
+      "zero": test_stream("zero", 2);
+      "first_cycle": test_first_cycle();
+      default: finish_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_clk(10);
+    $display("%0d rays and %0d pixels in %0d cycles", rays_accepted, pixels_received, cycle);
+    if (errors > 0) begin
+      finish_fail($sformatf("%0d errors", errors));
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
