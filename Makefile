@@ -1,0 +1,88 @@
+# Oroblanco-RME build and checks; run from the project root.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+CORE_RTL := $(wildcard rtl/common/*.sv rtl/core/*.sv)
+TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) rtl/core/rme_core.sv
+CORE_NETLIST := build/rme_core/synth/rme_core.synth.v
+TOP_NETLIST := build/rme_top/synth/rme_top.synth.v
+GRADE := build/grade/grade.sdc
+CORE_VIEW := $(wildcard build/rme_core/views/rme_core_ss.lib)
+COMMON_SDC := constraints/grade.sdc constraints/drive_load.sdc
+
+.PHONY: all grade synth synth-core synth-top counts design-files sdc-check place-core place-top \
+        signoff-early check ci
+
+all: synth
+
+# grade constraints and flow settings from the installed kit
+grade: $(GRADE)
+
+$(GRADE): flow/grade.tcl
+	tclsh flow/grade.tcl build/grade
+
+# synthesis
+synth: synth-core synth-top
+
+synth-core: $(CORE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(CORE_NETLIST): $(GRADE) $(CORE_RTL) $(SYNTH_SCRIPT) constraints/rme_core.func.sdc $(COMMON_SDC)
+	$(call synthesize,rme_core)
+	python3 flow/cell_counts.py --max-slvt 32 $@
+
+$(TOP_NETLIST): $(GRADE) $(TOP_RTL) $(CORE_VIEW) $(SYNTH_SCRIPT) constraints/rme_top.func.sdc \
+                 constraints/rme_top.ports.sdc $(COMMON_SDC)
+	$(call synthesize,rme_top)
+	python3 flow/cell_counts.py --max-slvt 32 $@
+
+counts: $(CORE_NETLIST) $(TOP_NETLIST)
+	python3 flow/cell_counts.py $^
+
+# each mode's SDC on the synthesized netlists, in sta: check_setup, slack and slews
+sdc-check: grade $(CORE_NETLIST) $(TOP_NETLIST)
+	@mkdir -p build/sdc_check
+	for level in rme_core rme_top; do \
+	  for mode in func shift; do \
+	    LEVEL=$$level MODE=$$mode NETLIST=build/$$level/synth/$$level.synth.v \
+	      sta -no_splash -exit flow/check_sdc.tcl > build/sdc_check/$$level.$$mode.log 2>&1 || exit 1; \
+	    grep -E "unconstrained endpoints|^worst slack|^tns" build/sdc_check/$$level.$$mode.log | sed "s/^/$$level $$mode: /"; \
+	  done; \
+	done
+
+# design.json and designs/rme_core.json follow the RTL and bench folders
+design-files:
+	python3 flow/design_files.py
+
+# physical flow: the router's stages are in tools/pnr.mk, their scripts in flow/
+PNR_MAKE := tools/pnr.mk
+
+place-core: grade synth-core
+	@test -f $(PNR_MAKE) || { echo "place-core: $(PNR_MAKE) is needed for the physical flow"; exit 1; }
+	$(MAKE) -f $(PNR_MAKE) place-core
+
+place-top: grade synth-top
+	@test -f $(PNR_MAKE) || { echo "place-top: $(PNR_MAKE) is needed for the physical flow"; exit 1; }
+	$(MAKE) -f $(PNR_MAKE) place-top
+
+# constraints and taps before routing, on the synthesized netlists
+signoff-early: grade $(CORE_NETLIST) $(TOP_NETLIST)
+	signoff run signoff/rme_core.toml --early $(CORE_NETLIST)
+	signoff run signoff/rme_top.toml --early $(TOP_NETLIST)
+
+# configuration, design description and bench on both levels
+check:
+	python3 flow/design_files.py --check
+	signoff validate signoff/rme_core.limits.toml
+	signoff validate signoff/rme_top.limits.toml
+	signoff validate signoff/rme_core.toml
+	signoff validate signoff/rme_top.toml
+	signoff run signoff/rme_core.toml --only lock,design,bench
+	signoff run signoff/rme_top.toml --only lock,design,bench
+
+ci: check signoff-early

@@ -1,0 +1,37 @@
+# rme_top, scan shift (ps, fF)
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] port_clock.sdc]
+
+# clocks
+# Both clocks come from the tester at 10 ns in phase, and the top's chains
+# pass registers of both, so they are timed together here.
+set shift_period 10000
+create_clock -name clk -period $shift_period [get_ports clk]
+create_clock -name pclk -period $shift_period [get_ports pclk]
+set_clock_uncertainty -setup 25 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
+
+# Shift holds scan enable and test mode at 1.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# drive and load
+source [file join [file dirname [info script]] drive_load.sdc]
+
+# every port at 3 ns, APB and its reset on pclk
+set outside [port_clock clk $shift_period]
+set apb_outside [port_clock pclk $shift_period]
+set apb_inputs [get_ports {paddr* psel penable pwrite pwdata* presetn}]
+set apb_outputs [get_ports {prdata* pready pslverr}]
+set clk_inputs [get_ports {rst_n ray_valid ray_data* load_valid load_data* pix_ready scan_en test_mode scan_in*}]
+set clk_outputs [get_ports {ray_ready load_ready pix_valid pix_data* scan_out*}]
+set_input_delay {*}$outside -max 3000 $clk_inputs
+set_input_delay {*}$outside -min 0 $clk_inputs
+set_output_delay {*}$outside -max 3000 $clk_outputs
+set_output_delay {*}$outside -min 0 $clk_outputs
+set_input_delay {*}$apb_outside -max 3000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 3000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+source [file join [file dirname [info script]] grade.sdc]

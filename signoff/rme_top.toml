@@ -1,0 +1,80 @@
+# Oroblanco-RME top level with four hardened cores
+include = "signoff/rme_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rme_top/synth/rme_top.synth.v"
+def = "build/rme_top/pnr/final.def"
+gds = "build/rme_top/pnr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rme_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rme_top.shift.sdc"]
+
+# SRAMs: the kit's views; own models where the kit's are stubs or have other pins
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# the hardened core, as the core's flow writes it
+[[macro]]
+name = "rme_core"
+lef = "build/rme_core/views/rme_core.lef"
+gds = "build/rme_core/pnr/final.gds"
+lib = { slow = "build/rme_core/views/rme_core_ss.lib", typical = "build/rme_core/views/rme_core_tt.lib", fast = "build/rme_core/views/rme_core_ff.lib" }
+report = "build/signoff/rme_core/report.json"
+
+# scan ports in functional use, where scan_in is held at 0 and scan_out ignored
+[[timing.port]]
+name = ["scan_in", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pins and go through three-stage reset synchronizers into each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that scan controls the reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.send_toggle*", "u_cfg_cdc.ack_toggle*", "u_stat_cdc.send_toggle*", "u_stat_cdc.ack_toggle*"]
+reason = "request and acknowledge toggles of the configuration and status crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.bus*", "u_stat_cdc.snapshot*"]
+reason = "held buses, copied only after the synchronized request toggle has changed"
