@@ -1,0 +1,37 @@
+# Core level settings
+
+# outline: the plan's 263 x 175 um, on whole sites and rows; fixed at RTL freeze for 62%
+set die_width 262.98
+set die_height 174.96
+set core_margin 0.54
+set target_utilization 62
+
+# south row of banks: channel beside the occupancy bank and between each facing pair
+set occupancy_channel 17.82
+set bank_channel 18.36
+
+# north-east weight pair and the gap below the state SRAM
+set weight_channel 21.6
+set state_gap 16.2
+
+# rows stop this far from a macro: wider across, to keep the M4 pin edges free
+set macro_row_halo_x 1.62
+set macro_row_halo_y 0.54
+
+# ports on the north edge, western part
+set pin_edge top
+set pin_span {0.54 70.0}
+set clock_pin_layer M6
+set clock_pin_x 35.0
+
+set max_routing_layer M6
+
+# scan
+set scan_chains 4
+set scan_no_end {{sync[^./]*[./]stage\\?\[0\\?\]} {u_reset[./]entry_rst}}
+
+# global placement density
+set place_density 0.65
+
+# chains of each clock port
+set scan_domains {clk {0 1 2 3}}

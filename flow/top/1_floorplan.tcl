@@ -1,0 +1,169 @@
+# Top floorplan: L-shaped outline, core cluster, SRAMs, ports
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join $flow_dir common macros.tcl]
+
+read_libraries
+read_lefs
+read_verilog [env_or PNR_NETLIST [file join $build_dir $level synth $level.synth.v]]
+link_design $level
+dont_use_cells
+read_constraints
+
+# The notch is cut from the die itself, so that the outline that the warp
+# engine abuts is the block's own and the pixel pins stand on real edges.
+set notch_x [expr {$die_width - $notch_width}]
+set notch_y [expr {$die_height - $notch_height}]
+set m $core_margin
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
+  -core_area [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$notch_y - $m}] \
+                [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$die_height - $m}] \
+                $m [expr {$die_height - $m}]]
+make_tracks
+align_tracks
+routing_layers
+
+# cores: south row u_core0 and u_core1, north row u_core2 and u_core3
+set cores {u_core0 u_core1 u_core2 u_core3}
+lassign [macro_size u_core0] core_width core_height
+foreach name $cores {column row} {0 0 1 0 0 1 1 1} {
+  set x [expr {$west_margin + $column * ($core_width + $core_channel)}]
+  set y [expr {$south_margin + $row * ($core_height + $core_channel)}]
+  put_macro $name $x $y R0
+}
+set cluster_top [lindex [macro_box u_core2] 3]
+
+# ray queue off the west edge, pins west towards the ray and load ports
+set queue [find_macros fakeram_256x128 u_ray_queue]
+set reorder [find_macros fakeram_256x64 u_reorder]
+require_macros $queue 1 "ray queue SRAM"
+require_macros $reorder 2 "reorder SRAMs"
+lassign [macro_size [lindex $queue 0]] queue_width queue_height
+set block_middle [expr {($cluster_top + $die_height) / 2.0}]
+put_macro [lindex $queue 0] $queue_x [expr {$block_middle - $queue_height / 2.0}] R0
+
+# reorder pair stacked at the notch's inner corner, pins east towards the
+# pixel ports
+lassign [macro_size [lindex $reorder 0]] bank_width bank_height
+set reorder_x [expr {$notch_x - $m - $reorder_gap - $bank_width}]
+set reorder_y [expr {$notch_y - $m + $macro_row_halo_y}]
+foreach name $reorder {
+  put_macro $name $reorder_x $reorder_y MY
+  set reorder_y [expr {$reorder_y + $bank_height}]
+}
+
+# Link registers of the south row, fenced at both ends of their route: the
+# core's end beside its pin cluster, the far end where the route meets the
+# top's block. Left free, the placer draws a link straight over a core, where
+# no repeater can stand. Clock, reset, scan and broadcast nets are passed
+# over by their fanout.
+proc neighbour_flops {insts} {
+  set flops {}
+  set nets {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      lappend nets [$iterm getNet]
+    }
+  }
+  # registers on these nets, seen through inverters and buffers
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst in $insts} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+          lappend flops $inst
+        } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          foreach pin [$inst getITerms] {
+            if {[$pin getNet] ne $net && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+              lappend next [$pin getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $flops]
+}
+
+proc fence {name box insts} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "fence %-14s %4d registers in %s" $name [llength $insts] $box]
+}
+
+set block [ord::get_db_block]
+lassign [macro_box u_core0] a0 b0 a1 b1
+lassign [macro_box u_core1] c0 d0 c1 d1
+set channel_top [expr {$b1 + $core_channel}]
+set link_boxes [list \
+  u_core0 [list $m $b1 [expr {$a0 + $link_fence_width}] $channel_top] \
+          [list $m [expr {$cluster_top - 40}] [expr {$a0 + 30}] [expr {$cluster_top + 15}]] \
+  u_core1 [list $a1 $b1 [expr {$c0 + $link_fence_width}] $channel_top] \
+          [list [expr {$a1 - 20}] [expr {$cluster_top - 0.5}] [expr {$c0 + 20}] [expr {$cluster_top + 25}]]]
+foreach {core near far} $link_boxes {
+  set near_flops [neighbour_flops [list [$block findInst $core]]]
+  fence ${core}_near $near $near_flops
+  fence ${core}_far $far [neighbour_flops [concat [list [$block findInst $core]] $near_flops]]
+}
+
+# ports
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+set queue_box [macro_box [lindex $queue 0]]
+set_io_pin_constraint -pin_names [port_names {ray_* load_*}] \
+  -region "left:[lindex $queue_box 1]-[lindex $queue_box 3]"
+set_io_pin_constraint -pin_names [port_names {rst_n scan_* test_mode}] \
+  -region "left:[expr {$cluster_top - 120}]-[expr {$cluster_top - 10}]"
+set_io_pin_constraint -pin_names [port_names {paddr psel penable pwrite pwdata prdata pready pslverr pclk presetn}] \
+  -region "top:20-[expr {$notch_x - 20}]"
+
+# clock on M6 at the west edge, level with the channel between the core rows
+set channel_y [expr {$south_margin + $core_height + $core_channel / 2.0}]
+place_pin -pin_name clk -layer $clock_pin_layer -location [list 0 $channel_y] -force_to_die_boundary
+
+# pixel ports on both notch edges, beside the inner corner: M4 on the
+# vertical edge, M5 on the horizontal one
+set pixel_ports [port_names {pix_*}]
+set half [expr {([llength $pixel_ports] + 1) / 2}]
+set pitch 0.384
+set index 0
+foreach name $pixel_ports {
+  if {$index < $half} {
+    place_pin -pin_name $name -layer M4 -pin_size {0.4 0.024} \
+      -location [list [expr {$notch_x - 0.2}] [expr {$notch_y + 4.0 + $index * $pitch}]]
+  } else {
+    place_pin -pin_name $name -layer M5 -pin_size {0.024 0.4} \
+      -location [list [expr {$notch_x + 4.0 + ($index - $half) * $pitch}] [expr {$notch_y - 0.2}]]
+  }
+  incr index
+}
+place_pins -hor_layers M4 -ver_layers {M3 M5}
+
+foreach name [concat $cores $queue $reorder] {
+  puts [format "macro %-32s %-3s %s" $name [[[ord::get_db_block] findInst $name] getOrient] [macro_box $name]]
+}
+save_stage
