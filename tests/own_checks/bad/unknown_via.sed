@@ -1,0 +1,2 @@
+# a via the technology does not define
+0,/VIA45/s/VIA45/VIA99/
