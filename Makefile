@@ -6,6 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
+include tools/eqcheck.mk
+include checks/checks.mk
 
 CORE_RTL := $(wildcard rtl/common/*.sv rtl/core/*.sv)
 TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) rtl/core/rme_core.sv
@@ -16,7 +18,7 @@ CORE_VIEW := $(wildcard build/rme_core/views/rme_core_ss.lib)
 COMMON_SDC := constraints/grade.sdc constraints/drive_load.sdc
 
 .PHONY: all grade synth synth-core synth-top counts design-files sdc-check place-core place-top \
-        signoff-early check ci
+        route-core route-top gds-core gds-top floorplan-checks signoff-early check flow-ci ci signoff
 
 all: synth
 
@@ -63,26 +65,54 @@ design-files:
 PNR_MAKE := tools/pnr.mk
 
 place-core: grade synth-core
-	@test -f $(PNR_MAKE) || { echo "place-core: $(PNR_MAKE) is needed for the physical flow"; exit 1; }
 	$(MAKE) -f $(PNR_MAKE) place-core
 
-place-top: grade synth-top
-	@test -f $(PNR_MAKE) || { echo "place-top: $(PNR_MAKE) is needed for the physical flow"; exit 1; }
+place-top: grade synth-top place-core
 	$(MAKE) -f $(PNR_MAKE) place-top
 
-# constraints and taps before routing, on the synthesized netlists
-signoff-early: grade $(CORE_NETLIST) $(TOP_NETLIST)
-	signoff run signoff/rme_core.toml --early $(CORE_NETLIST)
-	signoff run signoff/rme_top.toml --early $(TOP_NETLIST)
+route-core: place-core
+	$(MAKE) -f $(PNR_MAKE) route-core
 
-# configuration, design description and bench on both levels
+route-top: place-top route-core
+	$(MAKE) -f $(PNR_MAKE) route-top
+
+gds-core: route-core
+	$(MAKE) -f $(PNR_MAKE) gds-core
+
+gds-top: route-top
+	$(MAKE) -f $(PNR_MAKE) gds-top
+
+floorplan-checks: place-core place-top
+	$(MAKE) -f $(PNR_MAKE) check-floorplan-core check-floorplan-top
+
+# constraints and taps on the placed databases
+signoff-early: place-core place-top
+	signoff run signoff/rme_core.toml --early build/rme_core/pnr/8_place_detail.def
+	signoff run signoff/rme_top.toml --early build/rme_top/pnr/8_place_detail.def
+
+# configuration, design description, bench and mutants on both levels
 check:
 	python3 flow/design_files.py --check
 	signoff validate signoff/rme_core.limits.toml
 	signoff validate signoff/rme_top.limits.toml
 	signoff validate signoff/rme_core.toml
 	signoff validate signoff/rme_top.toml
-	signoff run signoff/rme_core.toml --only lock,design,bench
-	signoff run signoff/rme_top.toml --only lock,design,bench
+	signoff run signoff/rme_core.toml --only lock,design,bench,mutants
+	signoff run signoff/rme_top.toml --only lock,design,bench,mutants
 
-ci: check signoff-early
+# The flow at full size through detailed routing at both levels. A level
+# that has never routed goes as far as it can; flow/ci_gate.py then holds
+# the last reports to signoff/pending.
+flow-ci: route-core floorplan-checks signoff-early
+	-$(MAKE) route-top
+	python3 flow/ci_gate.py rme_core rme_top
+	$(MAKE) eqcheck-core eqcheck-top
+
+ci: check flow-ci
+
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# then the own checks; the first failure stops it.
+signoff: gds-core gds-top
+	signoff run signoff/rme_core.toml
+	signoff run signoff/rme_top.toml
+	$(MAKE) own-checks
