@@ -11,6 +11,12 @@ module rme_tb;
   localparam int GRACE = 8;
   localparam int STALL_LIMIT = 200000;
   localparam int SAMPLE_PERIOD = rme_pkg::SAMPLE_CYCLES;
+  localparam int FULL_RATE_START = 16;
+  localparam int RATE_GOAL_PCT = 90;
+  localparam int WORKLOAD_RAYS = 900;
+  localparam int BATCH_LIMIT = 20000;
+  localparam int BLANK_RAYS = 256;
+  localparam int BLANKS_PER_RAY = 8;
 
   // run settings
   string test_name;
@@ -26,6 +32,7 @@ module rme_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
 
   logic ray_valid = 1'b0;
   logic ray_ready;
@@ -69,7 +76,7 @@ module rme_tb;
     .pready(pready),
     .pslverr(pslverr),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(20'h0),
     .scan_out(scan_out)
   );
@@ -220,6 +227,8 @@ module rme_tb;
   int ray_gap_pct = 0;
   int ray_current = 0;
   logic [2:0] ray_current_expect = EXPECT_MODEL0;
+  int ray_order [0:MAX_RAYS-1];
+  int order_n = 0;
   logic [31:0] ray_random = 32'h1;
 
   // pixel receiver
@@ -392,10 +401,10 @@ module rme_tb;
       ray_random = next_random(ray_random);
       if (ray_todo > 0 && int'(ray_random % 100) >= ray_gap_pct) begin
         ray_valid = 1'b1;
-        ray_data = case_rays[ray_next];
-        ray_current = ray_next;
+        ray_current = (order_n > 0) ? ray_order[ray_next] : ray_next;
+        ray_data = case_rays[ray_current];
         ray_current_expect = ray_expect;
-        ray_next = (ray_next + 1) % case_n;
+        ray_next = (ray_next + 1) % ((order_n > 0) ? order_n : case_n);
         ray_todo = ray_todo - 1;
       end else begin
         ray_valid = 1'b0;
@@ -504,7 +513,7 @@ module rme_tb;
   endtask
 
   task automatic send_rays(input int first, input int count, input logic [2:0] expect_selection);
-    ray_next = first % case_n;
+    ray_next = first % ((order_n > 0) ? order_n : case_n);
     ray_expect = expect_selection;
     ray_todo = count;
   endtask
@@ -593,13 +602,18 @@ module rme_tb;
     end
   endtask
 
-  // polls until accesses complete without pslverr again
-  task automatic wait_config();
+  // Polls until accesses complete without pslverr again. After rst_n the
+  // window closes only once a status copy taken after the configuration
+  // arrived is in, so the first good read must show the cores out of reset.
+  task automatic wait_config(input bit core_reset = 1'b0);
     logic [31:0] rdata;
     logic error;
     for (int i = 0; i < 200; i++) begin
       apb_access(1'b0, ADDR_STATUS, 32'h0, rdata, error);
       if (!error) begin
+        if (core_reset && !rdata[STATUS_READY]) begin
+          report_error($sformatf("first STATUS read after rst_n is a stale copy: %h", rdata));
+        end
         return;
       end
     end
@@ -665,12 +679,21 @@ module rme_tb;
                             input int count);
     longint target_count;
     longint start;
+    longint full_rate;
     target_count = loads_accepted + count;
     start_load(target, first, source, position, count);
     start = cycle;
     wait_loads(target_count, 20 * count + 20000);
     if (count > 1) begin
       $display("load: %0d beats of target %0d in %0d cycles", count, target, load_accept_cycle - start + 1);
+    end
+
+    // Without gaps a long load runs at the credit round trip of the south
+    // cores, four beats in ten cycles, once the configuration has settled.
+    full_rate = FULL_RATE_START + 5 * count / 2;
+    if (load_gap_pct == 0 && count >= OCC_BEATS && load_accept_cycle - start + 1 > full_rate) begin
+      report_error($sformatf("load of %0d beats took %0d cycles, more than %0d at full rate", count,
+                             load_accept_cycle - start + 1, full_rate));
     end
   endtask
 
@@ -705,7 +728,7 @@ module rme_tb;
     #(random_below(20) * 0.5);
     rst_n = 1'b1;
     wait_pclk(4);
-    wait_config();
+    wait_config(1'b1);
     check_registers();
   endtask
 
@@ -775,7 +798,11 @@ module rme_tb;
     longint dropped;
     longint fill;
 
+    // the first WORKLOAD_RAYS rays leave a long window after the fill
     read_case("workload", 1'b0);
+    if (case_n > WORKLOAD_RAYS) begin
+      case_n = WORKLOAD_RAYS;
+    end
     power_on();
     load_all();
     configure(case_step, 1'b0);
@@ -823,6 +850,9 @@ module rme_tb;
     end
 
     wait_done();
+    if (worst < RATE_GOAL_PCT) begin
+      report_error($sformatf("sustained rate of %0d%% is below the goal of %0d%%", worst, RATE_GOAL_PCT));
+    end
     $display("FIGURE sample_rate_pct %0d", worst);
     $display("FIGURE dropped_samples %0d", dropped);
     $display("FIGURE cycles %0d", last_pixel_cycle - start_cycle);
@@ -868,7 +898,7 @@ module rme_tb;
 
     // the first access after the reset still finds the configuration on its way
     expect_error(1'b0, ADDR_STEP, 32'h0, "first access after rst_n");
-    wait_config();
+    wait_config(1'b1);
     check_registers();
     while (first_ray_after_reset < 0) begin
       @(posedge clk);
@@ -878,6 +908,36 @@ module rme_tb;
     end
     $display("cycle %0d: first ray accepted, %0d cycles after rst_n ended", first_ray_after_reset,
              first_ray_after_reset - release_cycle);
+  endtask
+
+  // In test mode rst_n bypasses the synchronizers, so the ports close within
+  // two clk edges of its fall. test_mode returns to 0 only once every
+  // synchronizer stage holds 1 again, so that no second reset follows.
+  task automatic test_mode_reset();
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    $display("cycle %0d: rst_n asserted in test mode with %0d rays outstanding", cycle, queue_tail - queue_head);
+    repeat (2) @(posedge clk);
+    #(0.3 * clk_period);
+    if (ray_ready || load_ready) begin
+      report_error($sformatf("ray_ready %b, load_ready %b two clk edges after rst_n fell in test mode",
+                             ray_ready, load_ready));
+    end
+    @(posedge clk);
+    #(0.3 * clk_period);
+    if (ray_ready || load_ready || pix_valid) begin
+      report_error($sformatf("ray_ready %b, load_ready %b, pix_valid %b three clk edges after rst_n fell in test mode",
+                             ray_ready, load_ready, pix_valid));
+    end
+    wait_pclk(5);
+    random_delay();
+    rst_n = 1'b1;
+    wait_pclk(5);
+    test_mode = 1'b0;
+    wait_config(1'b1);
+    check_registers();
   endtask
 
   task automatic test_reset_clk();
@@ -926,6 +986,22 @@ module rme_tb;
     // model 0 again, with the beat written after the reset
     write_reg(ADDR_MODEL, 32'h0);
     settle();
+    send_rays(0, case_n, EXPECT_MODEL0);
+    wait_done();
+    check_counters();
+
+    // Third reset, in test mode, with an even quarter of model 0's weights
+    // held in the cores. The odd quarter sent after the reset has no even
+    // quarter before it, so it must be discarded and the render stays exact.
+    set_run(1'b0);
+    load_beats(TARGET_WEIGHT, 2, SOURCE_NOISE, 2, 1);
+    set_run(1'b1);
+    send_rays(0, 2 * case_n, EXPECT_MODEL0);
+    wait_pixels(8);
+    test_mode_reset();
+    set_run(1'b0);
+    load_beats(TARGET_WEIGHT, 3, SOURCE_NOISE, 3, 1);
+    set_run(1'b1);
     send_rays(0, case_n, EXPECT_MODEL0);
     wait_done();
     check_counters();
@@ -1028,7 +1104,7 @@ module rme_tb;
 
     // registers after the reset
     wait_pclk(4);
-    wait_config();
+    wait_config(kind != 2);
     check_registers();
     wait_status(STATUS_READY, 1'b1, 50);
   endtask
@@ -1069,6 +1145,43 @@ module rme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // blank rays
+
+  // Rays with a zero step in an empty voxel take no sample, so their pixel is
+  // RGBA 0. They are added after the case's rays, and the ray order puts
+  // BLANKS_PER_RAY of them after each case ray.
+  task automatic add_blank_rays();
+    int blanks;
+    logic [14:0] voxel;
+    logic [23:0] pixel;
+    blanks = 0;
+    for (int word = 0; word < OCC_BEATS && blanks < BLANK_RAYS; word++) begin
+      for (int bit_index = 0; bit_index < 128 && blanks < BLANK_RAYS; bit_index++) begin
+        if (!case_occ[word][bit_index]) begin
+          voxel = {word[7:3], word[2:0], bit_index[6:5], bit_index[4:0]};
+          pixel = 24'hB0_0000 + 24'(blanks);
+          case_rays[case_n + blanks] = {8'h00, pixel, 48'h0,
+                                        {voxel[14:10], 11'h400}, {voxel[9:5], 11'h400}, {voxel[4:0], 11'h400}};
+          case_expect0[case_n + blanks] = {8'h00, pixel, 32'h0};
+          case_expect1[case_n + blanks] = {8'h00, pixel, 32'h0};
+          case_counts[case_n + blanks] = 64'h0;
+          blanks++;
+        end
+      end
+    end
+    if (blanks < BLANK_RAYS) begin
+      finish_fail($sformatf("case %s has only %0d empty voxels", case_name, blanks));
+    end
+    order_n = 0;
+    for (int ray = 0; ray < case_n; ray++) begin
+      ray_order[order_n++] = ray;
+      for (int blank = 0; blank < BLANKS_PER_RAY; blank++) begin
+        ray_order[order_n++] = case_n + (ray * BLANKS_PER_RAY + blank) % BLANK_RAYS;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // backpressure: random stalls on every port
 
   task automatic test_backpressure();
@@ -1104,6 +1217,12 @@ module rme_tb;
     wait_pixels(case_n / 2);
     pix_pct = 90;
     ray_gap_pct = 70;
+    wait_done();
+
+    // blank rays between the case's rays, so that pixels leave every core in bursts
+    add_blank_rays();
+    ray_gap_pct = 0;
+    send_rays(0, 2 * order_n, EXPECT_MODEL0);
     wait_done();
     check_counters();
   endtask
@@ -1168,7 +1287,62 @@ module rme_tb;
     if (!swap_seen || swap_model0 == 0) begin
       report_error("the swap did not show in the pixels");
     end
+    batches_with_writes(48);
     check_counters();
+  endtask
+
+  // Batches of four rays of model 1, one for each core, while noise goes to
+  // model 0's rows without a break. A weight write that meets the wait after
+  // a core's last sample must not hold that sample until another one comes.
+  task automatic batches_with_writes(input int batches);
+    longint loads_first;
+    longint loads_base;
+    longint start;
+    bit stop;
+    write_reg(ADDR_LOAD_TARGET, TARGET_WEIGHT);
+    write_reg(ADDR_LOAD_ADDR, 0);
+    settle();
+    loads_first = loads_accepted;
+    loads_base = loads_accepted;
+    load_source = SOURCE_NOISE;
+    load_position = 0;
+    load_todo = 1 << 30;
+    stop = 1'b0;
+    fork
+      begin
+        for (int batch = 0; batch < batches; batch++) begin
+          send_rays(4 * batch, 4, EXPECT_MODEL1);
+          start = cycle;
+          while (ray_todo > 0 || ray_valid || queue_head != queue_tail) begin
+            @(posedge clk);
+            if (cycle - start > BATCH_LIMIT) begin
+              finish_fail($sformatf("batch %0d of four rays not done after %0d cycles of weight writes",
+                                    batch, BATCH_LIMIT));
+            end
+          end
+        end
+        stop = 1'b1;
+      end
+
+      // beats from index 64 on belong to the live model and are held, so the
+      // index goes back to 0 after every 64
+      while (!stop) begin
+        wait (stop || loads_accepted >= loads_base + MODEL_BEATS);
+        if (!stop) begin
+          loads_base = loads_base + MODEL_BEATS;
+          write_reg(ADDR_LOAD_ADDR, 0);
+        end
+      end
+    join
+    $display("cycle %0d: %0d batches done with %0d noise beats written", cycle, batches,
+             loads_accepted - loads_first);
+    load_todo = 0;
+    if (load_valid) begin
+      write_reg(ADDR_LOAD_ADDR, 0);
+      while (load_valid) begin
+        @(posedge clk);
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1308,7 +1482,7 @@ module rme_tb;
     wait_pclk(5);
     random_delay();
     rst_n = 1'b1;
-    wait_config();
+    wait_config(1'b1);
     check_registers();
     wait_first_hash(loads_before, LEVEL0_BEATS);
     first_cycle_render();
