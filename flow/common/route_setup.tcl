@@ -1,0 +1,191 @@
+# Stages after placement: clock tree, routing, fill and the ECO round
+
+source [file join [file dirname [info script]] setup.tcl]
+
+lappend stages 9_cts 10_cts_repair 11_shift_hold 12_route_global 13_route_detail 14_fill 15_eco 16_eco_shift
+
+# Behind the tree the SDC takes the port budgets from the registers' mean
+# clock arrival, so every step after it reads the SDC in that form.
+if {$stage ne "9_cts"} {
+  set ::clock_tree_built 1
+}
+
+# The SRAMs hold their inputs for the same time at every corner, so hold
+# fails first at FF, where the data comes soonest. The repair stages before
+# routing time setup and hold at SS and FF together. The grade's derates are
+# those of SS for both, which makes FF hold pessimistic, and the port budgets
+# take a reference register that suits both corners, so the ECO rounds time
+# SS alone, as sign-off does, one corner a session.
+set repair_corners [env_or PNR_REPAIR_CORNERS "SS FF"]
+rename read_libraries read_corner_libraries
+proc read_libraries {} {
+  if {$::stage ni {10_cts_repair 11_shift_hold 12_route_global} || [llength $::repair_corners] < 2} {
+    read_corner_libraries
+    return
+  }
+  set kept $::corner_tag
+  define_corners {*}$::repair_corners
+  foreach corner $::repair_corners {
+    set ::corner_tag $corner
+    set libs [cell_libs]
+    foreach master [macro_masters] {
+      lappend libs [file join $::lib_dir $master.lib]
+    }
+    if {$::level eq "rme_top"} {
+      lappend libs [file join $::build_dir rme_core views rme_core_[string tolower $corner].lib]
+    }
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set ::corner_tag $kept
+}
+
+# grade limits and layers, from the files the grade set-up writes
+set grade_dir [env_or GRADE_DIR [file join $build_dir grade]]
+
+proc grade_value {file pattern} {
+  set handle [open [file join $::grade_dir $file]]
+  set text [read $handle]
+  close $handle
+  if {![regexp -- $pattern $text -> value]} {
+    error "no match for '$pattern' in $file"
+  }
+  return $value
+}
+
+set clock_slew_limit [grade_value grade.sdc {set_max_transition -clock_path ([0-9.]+)}]
+set trunk_layers [split [grade_value $level.layers.tcl {-clock (\S+)}] -]
+set signal_layers [split [grade_value $level.layers.tcl {-signal (\S+)}] -]
+
+# estimates with the clock on its trunk
+proc estimate_placed {} {
+  set_wire_rc -clock -layer [lindex $::trunk_layers 0]
+  estimate_parasitics -placement
+}
+
+# The functional SDC holds scan enable and test mode constant, and the timer
+# then sees no slew on their nets, which sign-off still judges. Limits are
+# repaired with the two ports free.
+proc repair_limits {margin} {
+  set held [get_ports -quiet {scan_en test_mode}]
+  set value [expr {[string match *shift* [env_or PNR_SDC ""]] ? 1 : 0}]
+  unset_case_analysis $held
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis $value $held
+}
+
+proc place_fillers {} {
+  set fillers {}
+  foreach tag $::vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  }
+  filler_placement $fillers
+  supply_connect
+}
+
+# master and place of every cell but fillers
+proc placed_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# One ECO round on the routed layout, on extracted wires: where setup, hold
+# or a limit fails, repair, incremental routing and fill again.
+proc eco_round {setup_margin hold_margin} {
+  set_extraction_rules_file [file join $::platform_dir rcx_patterns.rules]
+  extract_parasitics -for_timing
+  report_summary extracted
+
+  set held [get_ports -quiet {scan_en test_mode}]
+  unset_case_analysis $held
+  set limit_faults [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  set_case_analysis [expr {[string match *shift* [env_or PNR_SDC ""]] ? 1 : 0}] $held
+  set worst_setup [sta::worst_slack -max]
+  set worst_hold [sta::worst_slack -min]
+  puts [format "ECO: setup %.1f, hold %.1f, slew and load faults %d" $worst_setup $worst_hold $limit_faults]
+  if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $limit_faults == 0} {
+    return
+  }
+
+  remove_fillers
+  set before [placed_cells]
+  global_route -start_incremental
+  repair_limits 5
+  if {$worst_setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  }
+  if {$worst_hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  }
+
+  # hold buffers in front of SRAM pins can break the slew limit
+  repair_limits 5
+  detailed_placement
+
+  # The incremental session keeps the wires of nets whose pins a resized or
+  # moved cell shifted, clock nets among them, so those wires go first.
+  set block [ord::get_db_block]
+  set cleared 0
+  dict for {name state} [placed_cells] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "ECO: wires of $cleared nets taken off"
+  global_route -end_incremental
+  detailed_route -output_drc [file join $::report_dir ${::stage}_route_drc.rpt] -verbose 1
+  place_fillers
+  check_placement -verbose -report_file_name [file join $::report_dir ${::stage}_placement_faults.txt]
+
+  extract_parasitics -for_timing
+  report_summary repaired
+}
+
+proc report_summary {name} {
+  set file [file join $::report_dir ${::stage}_$name.txt]
+  set out [open $file w]
+  puts $out "level $::level, stage $::stage, corner $::corner_tag"
+  close $out
+  report_worst_slack -max -digits 1 >> $file
+  report_tns -max -digits 1 >> $file
+  report_worst_slack -min -digits 1 >> $file
+  report_tns -min -digits 1 >> $file
+  report_design_area >> $file
+  report_clock_skew -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  set handle [open $file]
+  puts [read $handle]
+  close $handle
+}
+
+# clock nets above the leaf buffers: they reach no register or macro clock pin
+proc trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ([[$iterm getInst] isBlock] || [[[$iterm getInst] getMaster] isSequential])} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}

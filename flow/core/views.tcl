@@ -1,0 +1,24 @@
+# Abstract and timing views of the routed core for the top, one corner a
+# session, on extracted wires
+
+source [file join [file dirname [info script]] .. common route_setup.tcl]
+set view_dir [file join $build_dir $level views]
+file mkdir $view_dir
+
+read_libraries
+read_db [stage_db [lindex $stages end]]
+
+# A driving cell on the clock port would be counted into every arc of the
+# model, so the views are written from the SDC with the port drivers left out.
+set ::grade_corner [dict get {SS slow TT typical FF fast} $corner_tag]
+set ::env(VIEWS_WITHOUT_DRIVERS) 1
+read_constraints
+
+set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -for_timing
+
+set corner_name [string tolower $corner_tag]
+write_timing_model -library_name ${level}_$corner_name [file join $view_dir ${level}_$corner_name.lib]
+if {$corner_tag eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir $level.lef]
+}
