@@ -23,9 +23,11 @@ source [file join [file dirname [info script]] rme_top.ports.sdc]
 # Asynchronous resets
 # rst_n and presetn are asynchronous at the pins and go only to reset
 # synchronizers, so they are bounded like a crossing and have no hold check.
-# The zero input delay only gives the bound a start in the timer.
+# The zero input delay only gives the bound a start in the timer; it is taken
+# at the clock port, not at the registers' mean arrival, since the bound
+# ignores clock latency.
 set reset_ports [get_ports {rst_n presetn}]
-set_input_delay 0 {*}[port_clock clk $clk_period] $reset_ports
+set_input_delay 0 -clock clk $reset_ports
 set_max_delay 740 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 

@@ -21,10 +21,15 @@ source [file join [file dirname [info script]] drive_load.sdc]
 # every port at 3 ns, APB and its reset on pclk
 set outside [port_clock clk $shift_period]
 set apb_outside [port_clock pclk $shift_period]
-set apb_inputs [get_ports {paddr* psel penable pwrite pwdata* presetn}]
-set apb_outputs [get_ports {prdata* pready pslverr}]
-set clk_inputs [get_ports {rst_n ray_valid ray_data* load_valid load_data* pix_ready scan_en test_mode scan_in*}]
-set clk_outputs [get_ports {ray_ready load_ready pix_valid pix_data* scan_out*}]
+# chain 19 is the top's pclk chain
+set apb_inputs [get_ports {paddr* psel penable pwrite pwdata* presetn scan_in[19]}]
+set apb_outputs [get_ports {prdata* pready pslverr scan_out[19]}]
+set clk_inputs [get_ports {rst_n ray_valid ray_data* load_valid load_data* pix_ready scan_en test_mode}]
+set clk_outputs [get_ports {ray_ready load_ready pix_valid pix_data*}]
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend clk_inputs [get_ports "scan_in\[$chain\]"]
+  lappend clk_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside -max 3000 $clk_inputs
 set_input_delay {*}$outside -min 0 $clk_inputs
 set_output_delay {*}$outside -max 3000 $clk_outputs
