@@ -90,15 +90,15 @@ signoff-early: place-core place-top
 	signoff run signoff/rme_core.toml --early build/rme_core/pnr/8_place_detail.def
 	signoff run signoff/rme_top.toml --early build/rme_top/pnr/8_place_detail.def
 
-# configuration, design description, bench and mutants on both levels
+# configuration, design description, bench, coverage and mutants on both levels
 check:
 	python3 flow/design_files.py --check
 	signoff validate signoff/rme_core.limits.toml
 	signoff validate signoff/rme_top.limits.toml
 	signoff validate signoff/rme_core.toml
 	signoff validate signoff/rme_top.toml
-	signoff run signoff/rme_core.toml --only lock,design,bench,mutants
-	signoff run signoff/rme_top.toml --only lock,design,bench,mutants
+	signoff run signoff/rme_core.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/rme_top.toml --only lock,design,bench,coverage,mutants
 
 # The flow at full size through detailed routing at both levels. A level
 # that has never routed goes as far as it can; flow/ci_gate.py then holds

@@ -1,8 +1,9 @@
 # Core level settings
 
-# outline: the plan's 263 x 175 um, on whole sites and rows; fixed at RTL freeze for 62%
-set die_width 262.98
-set die_height 174.96
+# outline: 3:2 on whole sites and rows, fixed at RTL freeze so that cells,
+# taps and macros of the placed core fill 62% of it
+set die_width 269.46
+set die_height 179.55
 set core_margin 0.54
 set target_utilization 62
 

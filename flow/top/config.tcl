@@ -2,10 +2,10 @@
 
 # L-shaped outline: the bounding box on whole sites and rows, and the notch
 # cut from its north-east corner (40% of the width, 35% of the height)
-set die_width 571.05
-set die_height 582.12
-set notch_width 228.42
-set notch_height 203.85
+set die_width 584.01
+set die_height 591.30
+set notch_width 233.604
+set notch_height 207.09
 set core_margin 0.54
 set target_utilization 70
 
