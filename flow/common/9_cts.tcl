@@ -86,8 +86,12 @@ set tree_skew [env_or PNR_CTS_SKEW 40]
 # The root buffer also heads each gated tree behind an ICGx1, whose edge
 # would pass the slew limit into the input of a BUFx16f, so it is a BUFx12
 # (x12 drive, half the input).
+set tree_options {}
+if {[info exists tree_block_latency] && !$tree_block_latency} {
+  lappend tree_options -no_insertion_delay
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -max_slew [expr {0.8 * $clock_slew_limit}] -max_skew $tree_skew -apply_ndr none
+  -max_slew [expr {0.8 * $clock_slew_limit}] -max_skew $tree_skew -apply_ndr none {*}$tree_options
 
 # An SRAM clock pin loads a leaf as much as twenty registers do, so each SRAM
 # pin gets a leaf buffer of its own. It stands beside the leaf buffer nearest

@@ -94,7 +94,8 @@ proc block_lefs {} {
 
 proc block_libs {} {
   if {$::level eq "rme_top"} {
-    return [list [env_or CORE_LIB [file join $::build_dir rme_core views rme_core_ss.lib]]]
+    set view rme_core_[string tolower $::corner_tag].lib
+    return [list [env_or CORE_LIB [file join $::build_dir rme_core views $view]]]
   }
   return {}
 }

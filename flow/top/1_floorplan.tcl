@@ -47,7 +47,7 @@ put_macro [lindex $queue 0] $queue_x [expr {$block_middle - $queue_height / 2.0}
 # pixel ports
 lassign [macro_size [lindex $reorder 0]] bank_width bank_height
 set reorder_x [expr {$notch_x - $m - $reorder_gap - $bank_width}]
-set reorder_y [expr {$notch_y - $m + $macro_row_halo_y}]
+set reorder_y [expr {$notch_y + $reorder_lift}]
 foreach name $reorder {
   put_macro $name $reorder_x $reorder_y MY
   set reorder_y [expr {$reorder_y + $bank_height}]
@@ -66,7 +66,10 @@ proc neighbour_flops {insts} {
       lappend nets [$iterm getNet]
     }
   }
-  # registers on these nets, seen through inverters and buffers
+  # Registers on these nets, seen through buffers, inverters and the
+  # two-input gates that clear a strobe or credit register in reset: missed,
+  # these registers stood alone, and u_core0/stat_drop reached its register
+  # through 615 ps of repeaters.
   for {set depth 0} {$depth < 3} {incr depth} {
     set next {}
     foreach net $nets {
@@ -80,7 +83,7 @@ proc neighbour_flops {insts} {
         }
         if {[[$inst getMaster] isSequential]} {
           lappend flops $inst
-        } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV|AND2|OR2|NAND2|NOR2)} [[$inst getMaster] getName]]} {
           foreach pin [$inst getITerms] {
             if {[$pin getNet] ne $net && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
               lappend next [$pin getNet]
@@ -112,16 +115,47 @@ set block [ord::get_db_block]
 lassign [macro_box u_core0] a0 b0 a1 b1
 lassign [macro_box u_core1] c0 d0 c1 d1
 set channel_top [expr {$b1 + $core_channel}]
+
+# The far registers of u_core0 stand in the west margin. Those toward the
+# core sit below the top's block, which balances the two stages of its 260 um
+# route; those from it sit higher, nearer their pixel buffer. A fence is
+# closed to other cells, so both leave a lane along the core for the
+# repeaters of the nets that pass them. u_core1's far registers stand
+# north-west of the channel's north mouth, so that its link comes in from
+# there and leaves the east side of the mouth to u_core3's pins.
 set link_boxes [list \
   u_core0 [list $m $b1 [expr {$a0 + $link_fence_width}] $channel_top] \
-          [list $m [expr {$cluster_top - 40}] [expr {$a0 + 30}] [expr {$cluster_top + 15}]] \
+          [list $m [expr {$cluster_top - 60}] [expr {$a0 - $link_lane}] [expr {$cluster_top - 15}]] \
+          [list $m [expr {$cluster_top - 10}] [expr {$a0 - $link_lane}] [expr {$cluster_top + 30}]] \
   u_core1 [list $a1 $b1 [expr {$c0 + $link_fence_width}] $channel_top] \
-          [list [expr {$a1 - 20}] [expr {$cluster_top - 0.5}] [expr {$c0 + 20}] [expr {$cluster_top + 25}]]]
-foreach {core near far} $link_boxes {
+          [list [expr {$a1 - 45}] [expr {$cluster_top + 6}] [expr {$a1 + 6}] [expr {$cluster_top + 30}]] \
+          [list [expr {$a1 - 45}] [expr {$cluster_top + 6}] [expr {$a1 + 6}] [expr {$cluster_top + 30}]]]
+foreach {core near far_out far_in} $link_boxes {
   set near_flops [neighbour_flops [list [$block findInst $core]]]
   fence ${core}_near $near $near_flops
-  fence ${core}_far $far [neighbour_flops [concat [list [$block findInst $core]] $near_flops]]
+  set far_flops [neighbour_flops [concat [list [$block findInst $core]] $near_flops]]
+  set toward {}
+  set from {}
+  foreach inst $far_flops {
+    if {[string match *.u_out.* [$inst getName]]} {
+      lappend toward $inst
+    } else {
+      lappend from $inst
+    }
+  }
+  if {$far_out eq $far_in} {
+    fence ${core}_far $far_out $far_flops
+  } else {
+    fence ${core}_far_out $far_out $toward
+    fence ${core}_far_in $far_in $from
+  }
 }
+
+# The placer filled the upper end of the channel between the north cores
+# with the top's logic, and u_core1's link then overflowed at its mouth. A
+# partial blockage keeps global placement out of the channel; the link's
+# repeaters still go there.
+channel_blockage u_core2 u_core3 $channel_density [expr {$macro_row_halo_x + 0.54}]
 
 # ports
 proc port_names {patterns} {
@@ -146,18 +180,31 @@ set channel_y [expr {$south_margin + $core_height + $core_channel / 2.0}]
 place_pin -pin_name clk -layer $clock_pin_layer -location [list 0 $channel_y] -force_to_die_boundary
 
 # pixel ports on both notch edges, beside the inner corner: M4 on the
-# vertical edge, M5 on the horizontal one
+# vertical edge, M5 on the horizontal one, each on its layer's tracks
+proc first_track {layer start} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set tracks [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+  foreach track $tracks {
+    if {$track >= $start * $dbu} {
+      return [expr {$track / double($dbu)}]
+    }
+  }
+  error "no $layer track beyond $start"
+}
 set pixel_ports [port_names {pix_*}]
 set half [expr {([llength $pixel_ports] + 1) / 2}]
 set pitch 0.384
+set first_row [first_track M4 [expr {$notch_y + 4.0}]]
+set first_column [first_track M5 [expr {$notch_x + 4.0}]]
 set index 0
 foreach name $pixel_ports {
   if {$index < $half} {
     place_pin -pin_name $name -layer M4 -pin_size {0.4 0.024} \
-      -location [list [expr {$notch_x - 0.2}] [expr {$notch_y + 4.0 + $index * $pitch}]]
+      -location [list [expr {$notch_x - 0.2}] [expr {$first_row + $index * $pitch}]]
   } else {
     place_pin -pin_name $name -layer M5 -pin_size {0.024 0.4} \
-      -location [list [expr {$notch_x + 4.0 + ($index - $half) * $pitch}] [expr {$notch_y - 0.2}]]
+      -location [list [expr {$first_column + ($index - $half) * $pitch}] [expr {$notch_y - 0.2}]]
   }
   incr index
 }
