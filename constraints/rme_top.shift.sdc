@@ -40,13 +40,16 @@ set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Crossings between clk and pclk
-# No chain passes from one clock to the other, so the paths between them are
-# the functional crossings, which shift never uses. They keep the func bound
-# without clock latency, and the clock trees need no hold relation.
-set_max_delay 740 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 740 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# no hold check across the two clocks
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# No chain passes from one clock to the other, so the register paths between
+# them are the functional crossings, which shift never uses. They keep the
+# func bound without clock latency, and the two trees need no hold relation.
+# Ports keep their 3 ns budgets: a reset pin reaches both domains in shift.
+set clk_registers [all_registers -clock clk]
+set pclk_registers [all_registers -clock pclk]
+set_max_delay 740 -ignore_clock_latency -from $pclk_registers -to $clk_registers
+set_max_delay 740 -ignore_clock_latency -from $clk_registers -to $pclk_registers
+# no hold check between the two trees
+set_false_path -hold -from $pclk_registers -to $clk_registers
+set_false_path -hold -from $clk_registers -to $pclk_registers
 
 source [file join [file dirname [info script]] grade.sdc]

@@ -61,3 +61,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
+
+# The core has no reset synchronizer of its own: its reset comes retimed
+# from the top. test_mode stays a port so that the partition's ports match
+# the top's scan ports at every level.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test mode only bypasses reset synchronizers, and the core has none"
