@@ -190,6 +190,18 @@ cells of about 0.15 um\ :sup:`2` (10,500 um\ :sup:`2`) and 62% utilization the
 core needs about 45,200 um\ :sup:`2`, which at 3:2 is about 263 x 175 um. The
 outline is fixed at RTL freeze from the synthesized cell count.
 
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at the first full synthesis (run R1 in ``runs/``). The core
+synthesized to 52,269 cells at L = 48, the largest lane count that the
+requirements accept, so L stays 48; the MLP's weight-word layout is written
+for it. After scan insertion, taps and placement repair the core's cells,
+taps and macros cover 29,691 um\ :sup:`2`, and the 3:2 outline on whole
+sites and rows that this fills to 62.0% is 269.46 x 179.55 um
+(``die_area_um2`` 48,381). Later RTL changes need a reason from a report, a
+review or a failing test.
+
 The eight hash banks and the occupancy bank form a row along the south edge,
 in facing pairs whose pins look into a shared channel that holds the crossbar
 and the return registers. The stepper and its state SRAM sit at the west, the
@@ -208,15 +220,29 @@ width and 35% of the height. The four cores form a 2x2 cluster in the
 southern 65% of the die, all in R0, with channels of at most 12 um:
 ``u_core0`` and ``u_core1`` in the south row (west, east) and ``u_core2`` and
 ``u_core3`` in the north row. A west margin of at least 25 um runs between the
-die edge and the west cores. With cores of 263 x 175 um the die is about
-571 x 582 um and the notch about 228 x 204 um.
+die edge and the west cores. With the frozen cores of 269.46 x 179.55 um
+the die's bounding box is 584.01 x 603.99 um and the notch 233.604 x
+211.41 um (40% and 35%), which leaves a die area of 303,350 um\ :sup:`2`.
+The cluster ends at 377.46 um, so a corridor of 15 um separates it from the
+notch; with less, the top's pixel path and ``u_core3``'s pin cluster
+crowded into a 7 um strip that overflowed at global route.
 
 The top never routes signals or clocks over a core, because it cannot place
 repeaters there and an unrepeated span of 175 um on M7 breaks the 70 ps slew
 limit. It reaches ``u_core0`` down the west margin and ``u_core1`` down the
 12 um channel between ``u_core2`` and ``u_core3``, with repeater rows in both.
 A link is about 300 signals, 40% of the raw vertical tracks of the channel on
-M3, M5 and M7 (about 770).
+M3, M5 and M7 (about 770). Each link's pipeline registers sit in fences by
+stage and direction: the near stage beside the top's logic, the far stage
+beside the core's pins, with a lane left free for repeaters. Global
+placement is kept out of the channel between ``u_core2`` and ``u_core3``, so
+that its mouth stays free for the link to ``u_core1``.
+
+The top's clock tree does not balance its registers against the cores'
+internal latency (about 350 ps). Balanced, the top's port registers sat at
+700 to 750 ps of latency and lost about 140 ps of every port budget to the
+derates. The link registers on both sides of the boundary are pipelined, so
+the skew between the top's tree and a core's costs only hold buffers.
 
 The top's logic and its three SRAMs occupy the northwest block above
 ``u_core2`` and the west part of ``u_core3``. The ray and model-load inputs
