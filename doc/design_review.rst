@@ -112,8 +112,11 @@ case; ``runs/`` and the README say whether it passes.
        advances; no marker is sent and the engine hangs.
      - high
      - A ray ends with its normal marker whenever its step is zero, after at
-       most one sample.
-     - ``zero``
+       most one sample. Still open: a small negative direction shifts to a
+       step of -1, not 0, because the shift rounds toward minus infinity, so
+       such a ray marches up to 65,536 steps and holds back the pixels behind
+       it for that long, though it never hangs the engine.
+     - ``zero`` (passes; it includes two such rays near the grid's edge)
    * - R2-2
      - After ``rst_n`` alone, rays and loads are accepted before the
        configuration has been restored, with default step and model.
@@ -131,12 +134,16 @@ case; ``runs/`` and the README say whether it passes.
      - No sign-off check applies the 7% aging derate, so a path that passes at
        1.05 and fails at 1.124 would be signed off.
      - medium
-     - The project's SDC applies the grade's derates in every flow and
-       sign-off run; the flat timing script applies them too.
-     - the grade set-up and the timing runs in ``runs/``
+     - The SDC of every mode sources the grade, which sets the late derate
+       to 1.1235 at SS, so the sign-off command's own setup and hold checks
+       apply the aging derate at both levels; the flat timing script reads
+       the same SDC.
+     - sign-off run R6: the effective SDC at SS carries
+       ``set_timing_derate -late 1.123500``
    * - R2-5
      - The top's IR-drop analysis has no power figure for the four cores.
      - medium
      - The sign-off command loads each hardened block with its own run's
-       power by default; the top's configuration does not override it.
-     - the top's ``ir`` check once the core has a whole run
+       power by default (134 mW for the core in R6, SRAMs included); the
+       top's configuration does not override it, so nothing was changed.
+     - the top's ``ir`` check, not run yet (the top has had no whole run)

@@ -1,0 +1,104 @@
+Runs
+====
+
+One row a run that decided something, newest last. Slack is the flow's own
+timer at SS with the grade's derates (setup) and the worse of SS and FF
+(hold), in ps, unless the row names the sign-off command. Area is the
+standard-cell area without macros: from the synthesis report (R1), the
+placed design area less the macros' LEF area (R2), or the sign-off
+command's cell_area_um2 (R3, R6). Each run has a short record beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - R1
+     - both
+     - synthesis, L = 48
+     - 0 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - core 8,118; top 3,254
+     - ``r1_synthesis.rst``
+   * - R2
+     - core
+     - detailed placement
+     - +15.8
+     - 0
+     - -8.1
+     - n/a
+     - n/a
+     - 12,140
+     - ``r2_placement.rst``
+   * - R2
+     - top
+     - detailed placement
+     - -70.8
+     - -361
+     - +18.7
+     - n/a
+     - n/a
+     - n/a
+     - ``r2_placement.rst``
+   * - R3
+     - core
+     - routed, GDS
+     - +5.0
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 13,722
+     - ``r3_core_route.rst``
+   * - R4
+     - core
+     - sign-off timing groups
+     - (sign-off) pass
+     - 0
+     - -100 (shift)
+     - n/a
+     - n/a
+     - n/a
+     - ``r4_core_signoff_timing.rst``
+   * - R5
+     - top
+     - global route (failed)
+     - -280
+     - -31,430
+     - +0.6
+     - 3,526
+     - n/a
+     - n/a
+     - ``r5_top_route.rst``
+   * - R6
+     - core
+     - routed, GDS, whole sign-off
+     - +5.1 (sign-off +9.3)
+     - 0
+     - +13.9 (sign-off +9.8)
+     - 0
+     - 0 (deck: 1)
+     - 13,475
+     - ``r6_rtl_freeze.rst``
+   * - R7
+     - top
+     - routed, GDS
+     - +5.3
+     - 0
+     - +14.2 (FF)
+     - 1
+     - 1,332
+     - n/a
+     - ``r7_top_route.rst``
