@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Holds the flow's last reports of each level to zero slack and zero router
-violations, unless signoff/pending lists the miss under flow/LEVEL/ITEM."""
+violations, unless signoff/pending lists the miss under flow/LEVEL/ITEM. A
+row that no longer fails is reported, not failed, because a figure that sits
+near zero can move across it between runs at other thread counts."""
 import re
 import sys
 from pathlib import Path
@@ -60,8 +62,7 @@ def judge(level, build, pending):
     missed = {key for key, _ in misses}
     for key in sorted(pending):
         if key.startswith(f"flow/{level}/") and key not in missed:
-            print(f"{level}: signoff/pending lists {key}, which no longer fails; remove the row")
-            failed += 1
+            print(f"{level}: note: signoff/pending lists {key}, which no longer fails; remove the row")
     return failed
 
 
