@@ -102,3 +102,23 @@ file.
      - 1,332
      - n/a
      - ``r7_top_route.rst``
+   * - R8
+     - core
+     - whole sign-off
+     - +8.3 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0 (deck: 1)
+     - 13,590
+     - ``r8_core_signoff.rst``
+   * - R9
+     - top
+     - routed, GDS (clean run)
+     - -72.6
+     - n/a
+     - +9.8 (FF)
+     - n/a
+     - 2,342
+     - n/a
+     - ``r9_clean_run.rst``

@@ -13,32 +13,37 @@ and 55 SRAMs.
 
 <img src="doc/img/rme_top_routed.png" width="360" alt="routed rme_top: four cores in a 2x2 cluster, the top's logic in the north-west block, the notch at the north-east">
 
-**Status: not signed off.** Both levels route. The core passes every check of
-the sign-off command except its static IR drop, one DRC marker and the run
-record; the top has had no whole sign-off run yet and its routing leaves
-router violations. `signoff/pending` lists every open item with its figure.
+**Status: not signed off.** Both levels route to GDS. The core passes 26
+checks of the sign-off command and stays open on one DRC marker in the
+deck's sample; the top has had no whole sign-off run, misses setup by
+72.6 ps in a clean run and leaves router violations. `signoff/pending`
+lists every open item with its figure. RTL freeze: the core's outline is
+269.46 x 179.55 um (48,381 um2) at 62.0% placed utilization, and the top's
+L-shaped die is 584.01 x 603.99 um less a 233.604 x 211.41 um notch
+(303,350 um2).
 
 ## Targets
 
-Figures are from commit `0b9fa56` unless the row says otherwise. "Flow" means
-the flow's own timer after routing and extraction, with the grade's derates;
-"sign-off" means `signoff run` (runs in `runs/`).
+"Flow" is the flow's own timer after routing and extraction, with the
+grade's derates; "sign-off" is `signoff run`. Runs are recorded in `runs/`,
+with the commit each ran on; the README's figures stand at commit
+`764eec8` and later unless a row names an earlier run.
 
-| target | limit | measured | source |
+| target | limit | measured | run |
 |---|---|---|---|
-| clock, core | 740.7 ps at SS, 0.63 V, 100 C | setup +5.0 ps at SS (flow); sign-off +9.3 ps setup, +9.8 ps hold on the R6 core | flow R7, sign-off R6 |
-| clock, top | 740.7 ps | setup +5.3 ps at SS | flow R7 |
-| hold | at SS with aging, at FF without | core +9.5 ps at FF, +26.9 ps at SS; top +14.2 ps at FF | flow R7 |
+| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +8.3 ps; flow +5.0 ps at SS | R8, R7 |
+| clock, top | 740.7 ps | flow -72.6 ps at SS in a clean run (+5.3 ps in R7) (open) | R9 |
+| hold | at SS with aging, at FF without | core: sign-off +10.0 ps; top: flow +9.8 ps at FF | R8, R9 |
 | sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload` |
-| SLVT share | at most 32% of cells | core 12.4% (routed), top 1.4% (synthesized) | own check, R1 |
+| SLVT share | at most 32% of cells | core 12.4% (routed), top 1.4% (synthesized) | R3, R1 |
 | core utilization | 62%, 3:2 outline | 62.0% placed in 269.46 x 179.55 um | R6 |
-| clock-pin slew | 45 ps at every corner | core 43.2 ps worst at SS (R3 core); top not measured | own check |
-| skew | 60 ps in a core, 120 ps across levels | core 37.4 ps at SS (R3 core); flat not measured on a routed top | own check |
-| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 2.54% VDD, 2.33% VSS on the first grid (open) | sign-off R6 |
-| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | in the SDC; timed at the top by the flow only | flow R7 |
-| clock trunk layers | M5-M6 in a core, M6-M7 at the top | core: 2 pieces on M4 (3.3 and 2.6 um); top: 40 pieces below M6 (open) | flow R7 |
-| router violations | none | core 0; top 1,332 (open) | flow R7 |
-| sign-off | SIGNOFF PASS at both levels | core: FAIL on ir, drc, record; top: not run | sign-off R6 |
+| clock-pin slew | 45 ps at every corner | core 43.2 ps worst at SS; top not measured | own check on R3 |
+| skew | 60 ps in a core, 120 ps across levels | core 37.4 ps at SS; flat not measured on a routed top | own check on R3 |
+| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.42% VDD, 0.48% VSS; top not run | R8 |
+| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | in the SDC and timed by the flow at the top; not by sign-off | R9 |
+| clock trunk layers | M5-M6 in a core, M6-M7 at the top | core: 2 pieces on M4 (3.3 and 2.6 um); top: 40 pieces below M6 (open) | R7 |
+| router violations | none | core 0; top 2,342 in a clean run (open) | R8, R9 |
+| sign-off | SIGNOFF PASS at both levels | core: 26 passed, drc open; top: not run | R8 |
 
 ## The grade
 
