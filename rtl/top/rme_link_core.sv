@@ -52,6 +52,17 @@ module rme_link_core #(
   input  logic        core_stat_drop
 );
 
+  // The link's own copy of the reset, one cycle later, stands beside its
+  // stages: one register drives all four links, some 500 um apart, and that
+  // reset path missed setup by 57 ps at SS after global routing. Nothing
+  // crosses a link in the first cycle after the top's reset ends, since
+  // dispatch and loads wait for the cores' ready bits.
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   // toward the core; rst_n travels as payload so that the stages never block it
   logic pix_credit;
 
@@ -61,7 +72,7 @@ module rme_link_core #(
     .STAGES (STAGES)
   ) u_out (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst_q),
     .valid_in ({ray_valid, load_valid, occ_clear, pix_credit}),
     .data_in  ({ray_data, ray_half, ray_tag, ray_model, load_data, load_addr, step_shift, rst_n_in}),
     .valid_out({core_ray_valid, core_load_valid, core_occ_clear, core_pix_credit}),
@@ -82,7 +93,7 @@ module rme_link_core #(
     .STAGES (STAGES)
   ) u_in (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst_q),
     .valid_in ({core_ray_credit, core_load_credit, core_stat_sample, core_stat_drop, core_pix_valid}),
     .data_in  ({core_stat_ready, core_pix_data, core_pix_tag, core_pix_model}),
     .valid_out({ray_credit, load_credit, stat_sample, stat_drop, rx_valid}),
@@ -91,7 +102,7 @@ module rme_link_core #(
 
   rme_link_pix_rx u_pix_rx (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst_q),
     .scan_en  (scan_en),
     .in_valid (rx_valid),
     .in_data  ({rx_model, rx_tag, rx_data}),
