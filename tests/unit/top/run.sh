@@ -7,7 +7,8 @@ BUILD=${BUILD:-$ROOT/build/top/unit}
 TESTS=${*:-"tb_rme_ray_queue tb_rme_dispatch tb_rme_reorder tb_rme_control tb_rme_top"}
 COMMON="$ROOT/rtl/common/rme_pkg.sv $ROOT/rtl/common/clock_gate.sv $ROOT/rtl/common/reset_sync.sv
   $ROOT/rtl/common/synchronizer.sv $ROOT/rtl/common/sram_256x128.sv $ROOT/rtl/common/sram_256x64.sv
-  $ROOT/rtl/models/ICGx1_ASAP7_75t_R.v $ROOT/rtl/models/fakeram_256x128.v $ROOT/rtl/models/fakeram_256x64.v"
+  $ROOT/rtl/models/ICGx1_ASAP7_75t_R.v $ROOT/rtl/models/INVx1_ASAP7_75t_R.v $ROOT/rtl/models/AO22x1_ASAP7_75t_R.v
+  $ROOT/rtl/models/fakeram_256x128.v $ROOT/rtl/models/fakeram_256x64.v"
 status=0
 for tb in $TESTS; do
   mkdir -p "$BUILD/$tb"
