@@ -267,12 +267,24 @@ module rme_enc_lane #(
     finish_id_q <= tag[8].id;
   end
 
+`ifndef SYNTHESIS
+  // Checks hold from the first reset on: a simulation that starts from random
+  // state is not checked before its first reset.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the port holds a set's next sample back long enough for the clamp to read the set
   always_ff @(posedge clk) begin
-    if (!rst && finish_q && valid[8]) begin
+    if (!rst && checks_on && finish_q && valid[8]) begin
       assert (tag[8].set != finish_set_q);
     end
   end
+`endif
 
   // clamp(acc >>> 17, -128, 127)
   always_comb begin

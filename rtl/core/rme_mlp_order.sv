@@ -158,13 +158,25 @@ module rme_mlp_order
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks hold from the first reset on: a simulation that starts from random
+  // state is not checked before its first reset.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the admission rule keeps both queues from overflowing
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!(push & (order_write_q - order_read_q == (ORDER_W + 1)'(ORDER_DEPTH))));
       assert (!(result_valid & (result_count_q == (RESULT_W + 1)'(RESULT_DEPTH))));
       assert (!(admit & reserved_q));
     end
   end
+`endif
 
 endmodule

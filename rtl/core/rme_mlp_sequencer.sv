@@ -99,10 +99,22 @@ module rme_mlp_sequencer #(
   assign accept = admit_q[1];
   assign busy = ~boundary | pending | (|admit_q);
 
+`ifndef SYNTHESIS
+  // Checks hold from the first reset on: a simulation that starts from random
+  // state is not checked before its first reset.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(accept & ~(in_valid & ~in_marker)));
     end
   end
+`endif
 
 endmodule
