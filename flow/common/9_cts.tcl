@@ -50,6 +50,13 @@ foreach clock [all_clocks] {
   }
 }
 
+# At the top, the cores' clock pins get a trunk of their own after the tree
+set core_pins {}
+if {[info exists core_clock_paths]} {
+  source [file join $flow_dir top core_clock.tcl]
+  set core_pins [core_clock_take_off]
+}
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the registers around them, so their clock pins are taken off
 # and the registers of the same clock net are noted for later.
@@ -87,7 +94,7 @@ set tree_skew [env_or PNR_CTS_SKEW 40]
 # would pass the slew limit into the input of a BUFx16f, so it is a BUFx12
 # (x12 drive, half the input).
 set tree_options {}
-if {[info exists tree_block_latency] && !$tree_block_latency} {
+if {[info exists tree_gate_latency] && !$tree_gate_latency} {
   lappend tree_options -no_insertion_delay
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
@@ -136,6 +143,12 @@ foreach entry $sram_clocks {
   $buffer setPlacementStatus PLACED
   puts [format "%s on %s from %s, %.1f um from the pin" $label $name [$parent getName] \
     [expr {$best / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
+if {[llength $core_pins]} {
+  set root_net [lindex $core_pins 0 1]
+  set latest [core_clock_build $core_pins $root_net]
+  set target [expr {$latest + [core_clock_core_latency] + $core_clock_offset}]
+  core_clock_delay_tree [get_clocks clk] $root_net $target
 }
 supply_connect
 

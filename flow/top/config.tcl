@@ -38,6 +38,8 @@ set macro_row_halo_x 1.08
 set macro_row_halo_y 0.54
 
 set clock_pin_layer M6
+# side of the window in the M7 blockage over each core's clk pin, um
+set clock_pin_window 2.0
 set max_routing_layer M7
 
 # scan: chains 0 to 15 run through the cores, the top's own by clock
@@ -54,8 +56,27 @@ set channel_density 10
 set notch [list [expr {$die_width - $notch_width - $core_margin}] [expr {$die_height - $notch_height - $core_margin}] \
              [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 
-# Clock tree. Balanced against the cores' own latency behind their clock
-# pins (about 350 ps), the top's registers came some 620 ps after the root,
-# and its ports lost about 140 ps to the derates, so the tree leaves that
-# latency out.
-set tree_block_latency [env_or PNR_TREE_BLOCK_LATENCY 0]
+# Clock tree. The cores' pins are off the tree while it is built (see
+# core_clock.tcl). Built without insertion delays, the tree put each clock
+# gate at the depth of the registers, and the gated registers of the pixel
+# buffers came some 130 ps after the rest; with them, the tree balances the
+# time behind each gate.
+set tree_gate_latency [env_or PNR_TREE_GATE_LATENCY 1]
+
+# Each ECO round routes the whole level again (see eco_round).
+set eco_reroute_all 1
+
+# The cores' own clock trunk (flow/top/core_clock.tcl): from the port on the
+# west edge along the channel between the rows for the south cores, and up
+# the west margin and along the corridor north of the cluster for the north
+# ones. The top's registers lie this far (ps) from the cores' mean.
+set core_clock_paths {
+  u_core0 {{62.1 191.97}}
+  u_core1 {{343.3 191.97}}
+  u_core2 {{13.5 191.97} {13.5 385.0} {62.1 385.0}}
+  u_core3 {{13.5 191.97} {13.5 385.0} {343.3 385.0}}
+}
+set core_clock_pitch 100.0
+set core_clock_buffer BUFx12f_ASAP7_75t_L
+set core_clock_delay BUFx4_ASAP7_75t_L
+set core_clock_offset [env_or PNR_CORE_CLOCK_OFFSET -20]
