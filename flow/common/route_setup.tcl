@@ -41,6 +41,31 @@ proc read_libraries {} {
   set ::corner_tag $kept
 }
 
+# The grade's derates in the SDC are those of the session's first corner, SS,
+# whose aging derate the FF corner does not have. In a session of both, the
+# FF library cells get the grade's FF derates of their own, so that hold is
+# not padded for aging that FF never sees (net derates stay those of SS).
+rename read_constraints read_session_constraints
+proc read_constraints {} {
+  read_session_constraints
+  if {$::stage ni {10_cts_repair 11_shift_hold 12_route_global} || [llength $::repair_corners] < 2} {
+    return
+  }
+  set handle [open [file join $::grade_dir grade.sdc]]
+  set text [read $handle]
+  close $handle
+  if {![regexp {fast \{\s*set grade_late ([0-9.]+)\s*set grade_early ([0-9.]+)} $text -> late early]} {
+    error "no fast derates in grade.sdc"
+  }
+  set cells [get_lib_cells -quiet {*_FF_nldm_*/*}]
+  if {![llength $cells]} {
+    error "no FF library cells loaded"
+  }
+  set_timing_derate -late -cell_delay $late $cells
+  set_timing_derate -early -cell_delay $early $cells
+  puts "FF library cells derated $late late, $early early"
+}
+
 # grade limits and layers, from the files the grade set-up writes
 set grade_dir [env_or GRADE_DIR [file join $build_dir grade]]
 
@@ -128,10 +153,15 @@ proc eco_round {setup_margin hold_margin} {
 
   # The incremental session keeps the wires of nets whose pins a resized or
   # moved cell shifted, clock nets among them, so those wires go first.
+  # At the top, new and moved cells also landed under wires of nets that the
+  # round did not touch, and the incremental route left those spacing faults
+  # on M1 and M2 in place (over a thousand after a round), so there every
+  # wire goes and the whole level is routed again on its guides.
   set block [ord::get_db_block]
   set cleared 0
+  set reroute_all [expr {[info exists ::eco_reroute_all] && $::eco_reroute_all}]
   dict for {name state} [placed_cells] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    if {!$reroute_all && [dict exists $before $name] && [dict get $before $name] eq $state} {
       continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
