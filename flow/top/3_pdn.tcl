@@ -32,14 +32,29 @@ add_pdn_connect -grid sram_grid -layers {M4 M5}
 pdngen
 
 # No top signal or clock over a core: its repeaters could not stand there.
-# The supply stacks above are special wiring and keep their place.
+# The supply stacks above are special wiring and keep their place. On M7 a
+# window of clock_pin_window um a side is left over the core's clk pin on
+# M6, whose via from the trunk on M7 otherwise overlapped the blockage
+# (four router shorts, one at each core's pin).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach name {u_core0 u_core1 u_core2 u_core3} {
-  set box [[$block findInst $name] getBBox]
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set half [expr {round($clock_pin_window * $dbu / 2)}]
+  set wx0 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $half}]
+  set wx1 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + $half}]
+  set wy0 [expr {[$box yMax] - 2 * $half}]
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$layer ne "M7"} {
+      odb::dbObstruction_create $block $tech_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      continue
+    }
+    odb::dbObstruction_create $block $tech_layer [$box xMin] [$box yMin] $wx0 [$box yMax]
+    odb::dbObstruction_create $block $tech_layer $wx1 [$box yMin] [$box xMax] [$box yMax]
+    odb::dbObstruction_create $block $tech_layer $wx0 [$box yMin] $wx1 $wy0
   }
 }
 save_stage

@@ -82,18 +82,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Each core is covered on every layer by blockages inside its outline, but
+# for the window over its clk pin on M7.
 dict for {name box} $boxes {
+  lassign $box c0 d0 c1 d1
+  set whole [expr {($c1 - $c0) * ($d1 - $d0)}]
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    set covered 0
+    set area 0.0
     foreach obstruction [$block getObstructions] {
       set obstruction_box [$obstruction getBBox]
-      if {[[$obstruction_box getTechLayer] getName] eq $layer &&
-          [box_um $obstruction_box] eq $box} {
-        set covered 1
+      if {[[$obstruction_box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      lassign [box_um $obstruction_box] o0 p0 o1 p1
+      if {$o0 >= $c0 - 1e-6 && $p0 >= $d0 - 1e-6 && $o1 <= $c1 + 1e-6 && $p1 <= $d1 + 1e-6} {
+        set area [expr {$area + ($o1 - $o0) * ($p1 - $p0)}]
       }
     }
-    if {!$covered} {
-      fault "no $layer routing blockage over $name"
+    set open [expr {$layer eq "M7" ? $clock_pin_window * $clock_pin_window : 0.0}]
+    if {$area < $whole - $open - 1e-3} {
+      fault [format "%s routing blockage over %s covers %.2f of %.2f um2" $layer $name $area $whole]
     }
   }
 }
