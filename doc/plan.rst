@@ -210,7 +210,10 @@ two-port SRAM between the MLP and the ports. All ports are on the north edge
 within its western 70 um, so that the same pin cluster faces the top's logic
 or the channel in every placement. The core routes on M1 to M6, its supply
 straps top out on M6 (M5 vertical, M6 horizontal) and its clock trunk runs on
-M5 and M6. The ``clk`` pin is on M6.
+M5 and M6. M1 carries the cells' pins and the router's access to them, and
+signal wires run on M2 to M6, as in the kit's stock flow: signal wires on M1
+across cell pins broke V0.M1.AUX.3 in the core's GDS. The ``clk`` pin is on
+M6.
 
 Top
 ~~~
@@ -248,8 +251,9 @@ The top's logic and its three SRAMs occupy the northwest block above
 ``u_core2`` and the west part of ``u_core3``. The ray and model-load inputs
 enter on the west edge beside the ray queue, APB enters on the north edge,
 and the reorder buffer sits at the notch's inner corner with the pixel pins
-on both notch edges beside it. The top routes on M1 to M7 and its clock trunk
-runs on M6 and M7; its ``clk`` port is on M6 at the west edge.
+on both notch edges beside it. The top routes on M1 to M7 (signal wires on
+M2 to M7, as in the core) and its clock trunk runs on M6 and M7; its ``clk``
+port is on M6 at the west edge.
 
 Power
 ~~~~~

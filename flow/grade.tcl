@@ -101,10 +101,13 @@ set derates [dict create \
     fast    {late 1.05 early 0.95}]
 set sram_extra 0.10
 
-# Layers by level: {signal min, max} and {clock trunk min, max}
+# Layers by level: {signal min, max} and {clock trunk min, max}. Signal wires
+# start on M2, as in the kit's stock flow: M1 holds the cells' pins and the
+# router's access to them. Signal wires on M1 ran across cell pins, and one
+# broke V0.M1.AUX.3 (V0 as wide as its M1) in the core's GDS.
 set levels [dict create \
-    rme_core {signal {M1 M6} clock {M5 M6}} \
-    rme_top  {signal {M1 M7} clock {M6 M7}}]
+    rme_core {signal {M2 M6} clock {M5 M6}} \
+    rme_top  {signal {M2 M7} clock {M6 M7}}]
 
 set lef_text [read_text $tech_lef]
 set routing [regexp -all -inline {LAYER\s+(\S+)\s+TYPE\s+ROUTING} $lef_text]
