@@ -56,6 +56,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["pready"]
+reason = "every APB access completes in its access phase, so pready is tied high"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-aligned, so the two low address bits are not decoded, and no register is wider than 13 bits"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
@@ -63,16 +74,15 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and go through three-stage reset synchronizers into each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers so that scan controls the reset"
+# In shift mode test mode bypasses the reset synchronizers so that scan
+# controls the reset; the crossing check does not search that mode, since it
+# only shifts the chains, so the bypass has no entry of its own.
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.send_toggle*", "u_cfg_cdc.ack_toggle*", "u_stat_cdc.send_toggle*", "u_stat_cdc.ack_toggle*"]
-reason = "request and acknowledge toggles of the configuration and status crossings"
+gated_by = ["u_reset_ctrl.cross_rst", "u_reset_ctrl.pcross_rst"]
+reason = "request and acknowledge toggles of the configuration and status crossings; both ends are cleared by the crossing reset, which is held while either domain's reset is asserted"
 
 [[crossing]]
 scheme = "qualified"
