@@ -19,7 +19,9 @@ PNR_STAGES := 1_floorplan 2_taps 3_pdn 4_scan_swap 5_place_global 6_scan_stitch 
 PNR_COMMON := $(PNR_ROOT)/flow/common/setup.tcl $(PNR_ROOT)/flow/common/macros.tcl
 ROUTE_STAGES := 9_cts 10_cts_repair 11_shift_hold 12_route_global 13_route_detail 14_fill 15_eco 16_eco_shift
 ROUTE_COMMON := $(PNR_COMMON) $(PNR_ROOT)/flow/common/route_setup.tcl $(PNR_ROOT)/flow/common/trunk_check.tcl
-ROUTE_THREADS ?= 8
+# One thread count for every stage: results repeat only at a fixed count.
+PNR_THREADS ?= 8
+export PNR_THREADS
 CORE_VIEW_SOURCE ?= routed
 
 stage_script = $(firstword $(wildcard $(PNR_ROOT)/flow/$(2)/$(1).tcl $(PNR_ROOT)/flow/common/$(1).tcl $(PNR_ROOT)/flow/scan/$(1).tcl))
@@ -49,10 +51,10 @@ check-floorplan-$(2): $$($(1)_FINAL)
 
 # clock tree, routing, fill and the ECO round
 $$($(1)_DIR)/9_cts.odb: $$($(1)_FINAL) $(PNR_ROOT)/flow/common/9_cts.tcl $(ROUTE_COMMON) $(4)
-	PNR_THREADS=$(ROUTE_THREADS) $(RUN_STAGE) $(1) 9_cts
+	$(RUN_STAGE) $(1) 9_cts
 $(foreach pair,$(join $(wordlist 1,7,$(ROUTE_STAGES)),$(addprefix :,$(wordlist 2,8,$(ROUTE_STAGES)))),
 $$($(1)_DIR)/$(word 2,$(subst :, ,$(pair))).odb: $$($(1)_DIR)/$(word 1,$(subst :, ,$(pair))).odb $(PNR_ROOT)/flow/common/$(word 2,$(subst :, ,$(pair))).tcl $(ROUTE_COMMON)
-	PNR_THREADS=$(ROUTE_THREADS) $(RUN_STAGE) $(1) $(word 2,$(subst :, ,$(pair)))
+	$(RUN_STAGE) $(1) $(word 2,$(subst :, ,$(pair)))
 )
 $(1)_ROUTED := $$($(1)_DIR)/$(lastword $(ROUTE_STAGES)).odb
 

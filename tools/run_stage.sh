@@ -27,7 +27,7 @@ fi
 
 export PNR_LEVEL=$level PNR_STAGE=$stage
 export PNR_BUILD=${PNR_BUILD:-$root/build}
-export PNR_THREADS=${PNR_THREADS:-4}
+export PNR_THREADS=${PNR_THREADS:-8}
 logs=$PNR_BUILD/$level/pnr/logs
 mkdir -p "$logs"
 log=$logs/$stage${PNR_CORNER:+_$PNR_CORNER}.log
