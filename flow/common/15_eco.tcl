@@ -6,5 +6,12 @@ set_thread_count [env_or PNR_ROUTE_THREADS 8]
 open_previous
 routing_layers
 
-eco_round [env_or PNR_ECO_SETUP_MARGIN 5] [env_or PNR_ECO_HOLD_MARGIN 5]
+# A level may ask for more rounds (eco_rounds in its config.tcl), each on the
+# wires of the one before; they end once nothing fails.
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {![eco_round [env_or PNR_ECO_SETUP_MARGIN 5] [env_or PNR_ECO_HOLD_MARGIN 5]]} {
+    break
+  }
+}
 save_stage

@@ -119,7 +119,8 @@ proc placed_cells {} {
 }
 
 # One ECO round on the routed layout, on extracted wires: where setup, hold
-# or a limit fails, repair, incremental routing and fill again.
+# or a limit fails, repair, incremental routing and fill again. Returns 1 if
+# it changed the layout, 0 if nothing failed.
 proc eco_round {setup_margin hold_margin} {
   set_extraction_rules_file [file join $::platform_dir rcx_patterns.rules]
   extract_parasitics -for_timing
@@ -133,7 +134,7 @@ proc eco_round {setup_margin hold_margin} {
   set worst_hold [sta::worst_slack -min]
   puts [format "ECO: setup %.1f, hold %.1f, slew and load faults %d" $worst_setup $worst_hold $limit_faults]
   if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $limit_faults == 0} {
-    return
+    return 0
   }
 
   remove_fillers
@@ -153,15 +154,10 @@ proc eco_round {setup_margin hold_margin} {
 
   # The incremental session keeps the wires of nets whose pins a resized or
   # moved cell shifted, clock nets among them, so those wires go first.
-  # At the top, new and moved cells also landed under wires of nets that the
-  # round did not touch, and the incremental route left those spacing faults
-  # on M1 and M2 in place (over a thousand after a round), so there every
-  # wire goes and the whole level is routed again on its guides.
   set block [ord::get_db_block]
   set cleared 0
-  set reroute_all [expr {[info exists ::eco_reroute_all] && $::eco_reroute_all}]
   dict for {name state} [placed_cells] {
-    if {!$reroute_all && [dict exists $before $name] && [dict get $before $name] eq $state} {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
       continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
@@ -180,6 +176,7 @@ proc eco_round {setup_margin hold_margin} {
 
   extract_parasitics -for_timing
   report_summary repaired
+  return 1
 }
 
 proc report_summary {name} {

@@ -63,8 +63,9 @@ set notch [list [expr {$die_width - $notch_width - $core_margin}] [expr {$die_he
 # time behind each gate.
 set tree_gate_latency [env_or PNR_TREE_GATE_LATENCY 1]
 
-# Each ECO round routes the whole level again (see eco_round).
-set eco_reroute_all 1
+# Functional ECO rounds, each on the extracted wires of the one before: the
+# routes of one round's repairs moved other paths by a few ps.
+set eco_rounds 3
 
 # The cores' own clock trunk (flow/top/core_clock.tcl): from the port on the
 # west edge along the channel between the rows for the south cores, and up
