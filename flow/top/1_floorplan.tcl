@@ -208,6 +208,24 @@ foreach name $pixel_ports {
   }
   incr index
 }
+# The load path's handshake registers stood 230 um east of the load ports,
+# drawn there by their fanout to the four links, and the load_valid input
+# missed its budget by 3.2 ps after routing. They are fenced beside the
+# ports, whose valid and ready pins sit at the south end of the ray and load
+# pins, so that the handshake meets the port budget and the long way to the
+# links is a whole cycle from a register.
+lassign $load_fence_box f0 f1 f2 f3
+set load_y [first_track M4 [expr {[lindex $queue_box 1] + 1.0}]]
+place_pin -pin_name load_valid -layer M4 -pin_size {0.4 0.024} -location [list 0.2 $load_y]
+place_pin -pin_name load_ready -layer M4 -pin_size {0.4 0.024} -location [list 0.2 [expr {$load_y + 0.384}]]
+set load_flops {}
+foreach pattern $load_fence_registers {
+  foreach cell [get_cells $pattern] {
+    lappend load_flops [$block findInst [get_full_name $cell]]
+  }
+}
+fence load_ports [list $m [expr {$load_y + $f1}] [expr {$m + $f2}] [expr {$load_y + $f3}]] $load_flops
+
 place_pins -hor_layers M4 -ver_layers {M3 M5}
 
 foreach name [concat $cores $queue $reorder] {

@@ -25,6 +25,12 @@ set core_channel 11.88
 set link_fence_width 35.0
 set link_lane 8.0
 
+# the load path's handshake registers, fenced beside the load_valid and
+# load_ready pins: the fence's x extent from the core margin, and its y
+# extent about the pins, um
+set load_fence_registers {u_load_path.in_ready$* u_load_path.out_valid$* u_load_path.second$* u_load_path.fire_q$*}
+set load_fence_box {0 -6.0 14.0 8.0}
+
 # top SRAMs: ray queue off the west edge, reorder pair at the notch's inner
 # corner with room for the read registers between it and the notch
 set queue_x 40.0
