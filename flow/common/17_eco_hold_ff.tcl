@@ -1,0 +1,16 @@
+# ECO round for hold at FF in functional mode. The functional rounds time SS
+# alone, as sign-off does, one corner a session; the top's input ports then
+# kept the least hold at FF (0.7 ps), where their budget's reference register
+# comes soonest against the capturing one. Setup is met by far at FF, but
+# the round's cells cost setup at SS on the same ports: with a margin of
+# 5 ps they took the ray inputs to -5.9 ps at SS, with 2 ps to none (+5.1).
+
+set ::env(PNR_CORNER) FF
+source [file join [file dirname [info script]] route_setup.tcl]
+set_thread_count [env_or PNR_ROUTE_THREADS 8]
+set ::grade_corner fast
+open_previous
+routing_layers
+
+eco_round -1000 [env_or PNR_ECO_FF_HOLD_MARGIN 2]
+save_stage
