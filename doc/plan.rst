@@ -200,7 +200,19 @@ for it. After scan insertion, taps and placement repair the core's cells,
 taps and macros cover 29,691 um\ :sup:`2`, and the 3:2 outline on whole
 sites and rows that this fills to 62.0% is 269.46 x 179.55 um
 (``die_area_um2`` 48,381). Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. Those made since, each with its reason:
+
+- each top link resets its stages from a register of its own (one register
+  drove all four links, and that path missed setup by 57 ps at SS after
+  global routing, run R10);
+- the reset synchronizer's test-mode bypass is drawn as an inverter and an
+  AO22 of the kit (written as a multiplexer, synthesis merged it into the
+  next gate with a redundant term on the raw reset, and the sign-off
+  crossing check found ``rst_n`` reaching registers past the synchronizer);
+- the core's immediate assertions hold from the first reset on (the top's
+  gate-level runs start from random state with the cores as RTL, and an
+  assertion fired at time 0 in every run). This is simulation-only code; the
+  core's netlist is unchanged byte for byte.
 
 The eight hash banks and the occupancy bank form a row along the south edge,
 in facing pairs whose pins look into a shared channel that holds the crossbar
@@ -241,11 +253,25 @@ beside the core's pins, with a lane left free for repeaters. Global
 placement is kept out of the channel between ``u_core2`` and ``u_core3``, so
 that its mouth stays free for the link to ``u_core1``.
 
-The top's clock tree does not balance its registers against the cores'
-internal latency (about 350 ps). Balanced, the top's port registers sat at
-700 to 750 ps of latency and lost about 140 ps of every port budget to the
-derates. The link registers on both sides of the boundary are pipelined, so
-the skew between the top's tree and a core's costs only hold buffers.
+The top's clock is balanced against the cores' registers, which sit about
+350 ps (late, SS) behind each core's ``clk`` pin, so that all registers of
+the chip share one window within the 120 ps skew across the hierarchy. The
+cores' pins come off the net before the tree is built, and repeater chains
+from the port reach them at 279 to 287 ps (late, SS), through the channel
+between the rows for the south cores and up the west margin and along the
+corridor north of the cluster for the north ones. The top's own tree is
+built without them and balances the time behind its clock gates; delay
+cells at its head then bring the top's mean register latency to the cores'
+mean less 20 ps (``flow/top/core_clock.tcl``). Built by the tool against the
+cores' latency, the top's registers spread from 283 to 644 ps; built without
+it, the cores' registers ran some 420 ps after the top's (run R10).
+
+A port's budget counts from the mean register arrival, so each port path
+bears the gap between late and early derates over the whole latency, about
+105 ps at SS, on its setup and its hold side. Port paths are therefore kept
+short: the load path's handshake registers are fenced beside ``load_valid``
+and ``load_ready``, and a last ECO round at FF adds hold cells only up to
+2 ps of margin, since more took the ray inputs past their setup budget.
 
 The top's logic and its three SRAMs occupy the northwest block above
 ``u_core2`` and the west part of ``u_core3``. The ray and model-load inputs
