@@ -97,8 +97,11 @@ set tree_options {}
 if {[info exists tree_gate_latency] && !$tree_gate_latency} {
   lappend tree_options -no_insertion_delay
 }
+# The tree aims at a share of the clock slew limit (tree_slew_share, 0.8
+# unless the level's config.tcl sets it), for what routing adds.
+set slew_share [expr {[info exists tree_slew_share] ? $tree_slew_share : 0.8}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
-  -max_slew [expr {0.8 * $clock_slew_limit}] -max_skew $tree_skew -apply_ndr none {*}$tree_options
+  -max_slew [expr {$slew_share * $clock_slew_limit}] -max_skew $tree_skew -apply_ndr none {*}$tree_options
 
 # An SRAM clock pin loads a leaf as much as twenty registers do, so each SRAM
 # pin gets a leaf buffer of its own. It stands beside the leaf buffer nearest
@@ -136,11 +139,39 @@ foreach entry $sram_clocks {
   set buffer [odb::dbInst_create $block $sram_buffer $name]
   set leaf_net [odb::dbNet_create $block "clknet_sram_$sram_leaf"]
   $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $leaf_net
-  $sram_pin connect $leaf_net
   $buffer setLocation {*}[$sibling getLocation]
   $buffer setPlacementStatus PLACED
+  # Where the level sets sram_sibling_reach (um) and the sibling is further
+  # from the pin, the SRAM gets two buffers instead: one beside the sibling's
+  # parent, on the net above it, and one beside the pin, so that it keeps the
+  # registers' depth. At the top a reorder SRAM's nearest leaf stood 59 um
+  # from its pin, and that wire into the pin's 25 fF broke the clock slew
+  # limit (53 ps at SS) whatever drove it.
+  set upper ""
+  if {[info exists sram_sibling_reach] && $best > $sram_sibling_reach * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    foreach other [$parent getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $clock_buffers} {
+        set upper [$other getInst]
+      }
+    }
+  }
+  if {$upper ne ""} {
+    set near [odb::dbInst_create $block $sram_buffer "${name}_pin"]
+    set near_net [odb::dbNet_create $block "clknet_sram_${sram_leaf}_pin"]
+    $near_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$upper findITerm A] getNet]
+    [$buffer findITerm Y] connect $near_net
+    [$near findITerm A] connect $near_net
+    [$near findITerm Y] connect $leaf_net
+    $buffer setLocation {*}[$upper getLocation]
+    $near setLocation $x $y
+    $near setPlacementStatus PLACED
+    set parent [[$upper findITerm A] getNet]
+  } else {
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf_net
+  }
+  $sram_pin connect $leaf_net
   puts [format "%s on %s from %s, %.1f um from the pin" $label $name [$parent getName] \
     [expr {$best / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
@@ -149,6 +180,34 @@ if {[llength $core_pins]} {
   set latest [core_clock_build $core_pins $root_net]
   set target [expr {$latest + [core_clock_core_latency] + $core_clock_offset}]
   core_clock_delay_tree [get_clocks clk] $root_net $target
+}
+# The root buffer of a gated tree stood up to 21 um from its clock gate, and
+# the ICGx1 drove that wire at 62 ps of slew, so where the level asks for it
+# (gate_root_beside_gate) the root buffer moves beside its gate.
+if {[info exists gate_root_beside_gate] && $gate_root_beside_gate} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ni [concat $clock_buffers BUFx12_ASAP7_75t_L]} {
+      continue
+    }
+    [lindex $loads 0] setLocation {*}[$inst getLocation]
+    [lindex $loads 0] setPlacementStatus PLACED
+    incr moved
+  }
+  puts "gated tree roots moved beside their gates: $moved"
 }
 supply_connect
 

@@ -86,4 +86,13 @@ set core_clock_paths {
 set core_clock_pitch 100.0
 set core_clock_buffer BUFx12f_ASAP7_75t_L
 set core_clock_delay BUFx4_ASAP7_75t_L
+set core_clock_head BUFx12_ASAP7_75t_L
+
+# Clock slew at the top, where routing added most to the tree's estimate:
+# the tree aims at 70% of the limit, each gated tree's root buffer stands
+# beside its clock gate, and an SRAM whose nearest leaf buffer stands over
+# 25 um from its clock pin gets a second buffer beside the pin.
+set tree_slew_share 0.7
+set gate_root_beside_gate 1
+set sram_sibling_reach 25.0
 set core_clock_offset [env_or PNR_CORE_CLOCK_OFFSET -20]

@@ -16,7 +16,8 @@
 #   core_clock_paths   {instance {{x y} ...}}: waypoints from the clock port
 #                      to each core's clk pin, in um
 #   core_clock_pitch   um of wire between the trunk's repeaters
-#   core_clock_buffer  repeater master; core_clock_delay the delay cell
+#   core_clock_buffer  repeater master; core_clock_delay the delay cell;
+#   core_clock_head    the buffer that the port's driver feeds
 #   core_clock_offset  ps, the top's mean register latency less the cores'
 
 proc core_clock_take_off {} {
@@ -96,12 +97,18 @@ proc core_clock_core_latency {} {
 }
 
 proc core_clock_build {taken root_net} {
-  global core_clock_paths core_clock_pitch core_clock_buffer core_clock_delay core_clock_offset
+  global core_clock_paths core_clock_pitch core_clock_buffer core_clock_delay core_clock_offset core_clock_head
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set port [$block findBTerm [$root_net getName]]
   set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
   set start [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+
+  # The port's driver feeds one head buffer beside the port: with the four
+  # chains and the register tree on it, the port's net broke the clock slew
+  # limit (49.7 ps at SS).
+  set head_net [core_clock_net "clknet_cores_head"]
+  core_clock_buffer $core_clock_head "clkbuf_cores_head" {*}$start $root_net $head_net
 
   # one chain of repeaters a core, along its waypoints
   set last {}
@@ -110,7 +117,7 @@ proc core_clock_build {taken root_net} {
     set core [[$iterm getInst] getName]
     lassign [$iterm getAvgXY] ok cx cy
     set points [list $start {*}[dict get $core_clock_paths $core] [list [expr {$cx / double($units)}] [expr {$cy / double($units)}]]]
-    set net $root_net
+    set net $head_net
     set count 0
     set travelled 0.0
     set next_at 2.0
@@ -176,10 +183,12 @@ proc core_clock_delay_tree {clock root_net target} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set heads {}
   foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal] && ![string match clkbuf_u_core* [[$iterm getInst] getName]]} {
+    if {[$iterm isInputSignal] && ![string match clkbuf_cores_head [[$iterm getInst] getName]]} {
       lappend heads $iterm
     }
   }
+  # the delay cells hang on the head buffer's net, beside the cores' chains
+  set head_net [[[$block findInst clkbuf_cores_head] findITerm Y] getNet]
   if {![llength $heads]} {
     error "the clock net [$root_net getName] feeds no tree"
   }
@@ -194,7 +203,7 @@ proc core_clock_delay_tree {clock root_net target} {
     $iterm connect $tail
   }
   set first [core_clock_buffer $core_clock_delay "clkbuf_${clock}_delay_0" [expr {$hx / double($units)}] \
-    [expr {$hy / double($units)}] $root_net $tail]
+    [expr {$hy / double($units)}] $head_net $tail]
   estimate_placed
   set mean [core_clock_register_mean $clock]
   while {$mean < $target && $count < 40} {
