@@ -36,8 +36,3 @@ set place_density 0.65
 
 # chains of each clock port
 set scan_domains {clk {0 1 2 3}}
-
-# An SRAM whose nearest leaf buffer stands over 25 um from its clock pin gets
-# a second buffer beside the pin (flow/common/9_cts.tcl): the stepper's state
-# SRAM, 30.6 um away, had 45.5 ps of clock slew at SS against 45.
-set sram_sibling_reach 25.0
