@@ -39,6 +39,18 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
+# Reset pins
+# rst_n and presetn are asynchronous at the pins in shift as in functional
+# use. In test mode each drives its resets directly, and each also reaches
+# the first stage of its synchronizer in the other domain (presetn, on pclk,
+# reached clk registers, whose tree is some 400 ps later, and failed hold by
+# 212 ps in sign-off's shift timing at SS). Shift loads neither through
+# those data pins. They keep their 3 ns budgets and a bound of one shift
+# period without clock latency, and have no hold check.
+set reset_ports [get_ports {rst_n presetn}]
+set_max_delay $shift_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
 # Crossings between clk and pclk
 # No chain passes from one clock to the other, so the register paths between
 # them are the functional crossings, which shift never uses. They keep the
