@@ -36,9 +36,25 @@ for lef in "${lefs[@]}"; do
 done
 sed "s|<lef-files>.*</lef-files>|$entries|" "$platform/KLayout/asap7.lyt" > "$lyt"
 
+# At the top, the DEF's own vias are renamed for the stream, and the core's
+# cells are read last over the merge, so that the core stays drawn as in its
+# own GDS (flow/common/gds_merge.py).
+merge=$(dirname "$0")/gds_merge.py
+python=${PYTHON_EXE:-python3}
+def=$pnr/final.def
+if [ "$level" = rme_top ]; then
+  def=$pnr/final.stream.def
+  "$python" "$merge" vias "$pnr/final.def" "$def" _top
+fi
+
 # The kit's SRAMs have no layout, so their cells may stay empty.
 cd "$pnr"
 GDS_ALLOW_EMPTY='fake.*' klayout -zz \
-  -rd design_name="$level" -rd in_def="$pnr/final.def" -rd in_files="${gds[*]}" \
+  -rd design_name="$level" -rd in_def="$def" -rd in_files="${gds[*]}" \
   -rd seal_file="" -rd out_file="$pnr/final.gds" -rd tech_file="$lyt" -rd layer_map="" \
   -r "${FLOW_HOME:-/opt/orfs/flow}/util/def2stream.py"
+if [ "$level" = rme_top ]; then
+  "$python" "$merge" overwrite "$pnr/final.gds" "${CORE_GDS:-$build/rme_core/pnr/final.gds}" "$pnr/final.merged.gds"
+  mv "$pnr/final.merged.gds" "$pnr/final.gds"
+  rm -f "$def"
+fi
