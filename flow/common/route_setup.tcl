@@ -119,6 +119,67 @@ proc placed_cells {} {
   return $cells
 }
 
+# Sign-off wants a buffer at every port that switches. Ports whose net
+# reaches no buffer or inverter get one beside the pin; returns the count
+# (with count_only, only counts them).
+proc buffer_bare_ports {{count_only 0}} {
+  set block [ord::get_db_block]
+  set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      lappend clock_ports [get_full_name $pin]
+    }
+  }
+  # numbers go on from the highest one in use
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^port_buffer_(\d+)$} [$inst getName] -> number] && $number > $buffered} {
+      set buffered $number
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set inside [$net getITerms]
+    set bare [llength $inside]
+    foreach iterm $inside {
+      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 0
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    if {$count_only} {
+      incr added
+      continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_[incr buffered]"]
+    set inner [odb::dbNet_create $block "port_net_$buffered"]
+    foreach iterm $inside {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    lassign [$bterm getFirstPinLocation] ok x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "port buffer on [$bterm getName]"
+    incr added
+  }
+  return $added
+}
+
 # One ECO round on the routed layout, on extracted wires: where setup, hold
 # or a limit fails, repair, incremental routing and fill again. Returns 1 if
 # it changed the layout, 0 if nothing failed.
@@ -134,7 +195,8 @@ proc eco_round {setup_margin hold_margin} {
   set worst_setup [sta::worst_slack -max]
   set worst_hold [sta::worst_slack -min]
   puts [format "ECO: setup %.1f, hold %.1f, slew and load faults %d" $worst_setup $worst_hold $limit_faults]
-  if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $limit_faults == 0} {
+  set bare_ports [expr {[info exists ::eco_port_buffers] && $::eco_port_buffers ? [buffer_bare_ports 1] : 0}]
+  if {$worst_setup >= $setup_margin && $worst_hold >= $hold_margin && $limit_faults == 0 && $bare_ports == 0} {
     return 0
   }
 
@@ -151,6 +213,12 @@ proc eco_round {setup_margin hold_margin} {
 
   # hold buffers in front of SRAM pins can break the slew limit
   repair_limits 5
+  # Setup repair took the buffers off 18 of the top's input ports, and
+  # sign-off wants one at each: a level may ask for them back (eco_port_buffers).
+  if {[info exists ::eco_port_buffers] && $::eco_port_buffers} {
+    puts "ECO: port buffers added again: [buffer_bare_ports]"
+    supply_connect
+  }
   detailed_placement
 
   # The incremental session keeps the wires of nets whose pins a resized or

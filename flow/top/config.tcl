@@ -44,6 +44,11 @@ set macro_row_halo_x 1.08
 set macro_row_halo_y 0.54
 
 set clock_pin_layer M6
+# supply: pitch of the M8 straps over the whole die, and the width of the
+# pair of M7 straps over the middle of each core, um
+set m8_pitch 19.2
+set core_middle_strap 3.0
+
 # side of the window in the M7 blockage over each core's clk pin, um
 set clock_pin_window 2.0
 set max_routing_layer M7
@@ -72,6 +77,8 @@ set tree_gate_latency [env_or PNR_TREE_GATE_LATENCY 1]
 # Functional ECO rounds, each on the extracted wires of the one before: the
 # routes of one round's repairs moved other paths by a few ps.
 set eco_rounds 3
+# ... which put back the buffers at input ports that their repairs took off
+set eco_port_buffers 1
 
 # The cores' own clock trunk (flow/top/core_clock.tcl): from the port on the
 # west edge along the channel between the rows for the south cores, and up
