@@ -18,13 +18,17 @@ set_case_analysis 1 [get_ports test_mode]
 # drive and load
 source [file join [file dirname [info script]] drive_load.sdc]
 
-# every port at 3 ns, APB and its reset on pclk
+# every port at 3 ns, APB on pclk. Both reset pins are timed on clk: in test
+# mode each drives its resets directly and also reaches the first stage of
+# its synchronizer in the other domain, and presetn on pclk missed hold into
+# the clk registers, whose tree is some 400 ps later (-212 ps at SS in
+# sign-off's shift timing). On clk, both resets meet the earlier pclk tree.
 set outside [port_clock clk $shift_period]
 set apb_outside [port_clock pclk $shift_period]
 # chain 19 is the top's pclk chain
-set apb_inputs [get_ports {paddr* psel penable pwrite pwdata* presetn scan_in[19]}]
+set apb_inputs [get_ports {paddr* psel penable pwrite pwdata* scan_in[19]}]
 set apb_outputs [get_ports {prdata* pready pslverr scan_out[19]}]
-set clk_inputs [get_ports {rst_n ray_valid ray_data* load_valid load_data* pix_ready scan_en test_mode}]
+set clk_inputs [get_ports {rst_n presetn ray_valid ray_data* load_valid load_data* pix_ready scan_en test_mode}]
 set clk_outputs [get_ports {ray_ready load_ready pix_valid pix_data*}]
 for {set chain 0} {$chain < 19} {incr chain} {
   lappend clk_inputs [get_ports "scan_in\[$chain\]"]
@@ -38,18 +42,6 @@ set_input_delay {*}$apb_outside -max 3000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
-
-# Reset pins
-# rst_n and presetn are asynchronous at the pins in shift as in functional
-# use. In test mode each drives its resets directly, and each also reaches
-# the first stage of its synchronizer in the other domain (presetn, on pclk,
-# reached clk registers, whose tree is some 400 ps later, and failed hold by
-# 212 ps in sign-off's shift timing at SS). Shift loads neither through
-# those data pins. They keep their 3 ns budgets and a bound of one shift
-# period without clock latency, and have no hold check.
-set reset_ports [get_ports {rst_n presetn}]
-set_max_delay $shift_period -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
 
 # Crossings between clk and pclk
 # No chain passes from one clock to the other, so the register paths between
