@@ -144,6 +144,9 @@ case; ``runs/`` and the README say whether it passes.
      - The top's IR-drop analysis has no power figure for the four cores.
      - medium
      - The sign-off command loads each hardened block with its own run's
-       power by default (134 mW for the core in R6, SRAMs included); the
-       top's configuration does not override it, so nothing was changed.
-     - the top's ``ir`` check, not run yet (the top has had no whole run)
+       power by default (134.5 mW for the core in R11, SRAMs included); the
+       top's configuration does not override it. The command draws each
+       core's current at the middle of its supply pins, which put the top's
+       first drop at 5.9% (VDD) and 6.7% (VSS) against 1.7% (run R12); a
+       wide pair of M7 straps now meets each core's pins at the middle.
+     - the top's ``ir`` check: R12 (failed), R13

@@ -292,6 +292,13 @@ from a bump array on M9. The static IR budget of 2.5% a rail is split into
 drops add. SRAM power for the analysis is 3.0 mW for each 256x128 and 64x256,
 1.8 mW for each 256x64 and 1.2 mW for each 64x64.
 
+The sign-off command's IR analysis of the top draws each core's current at
+the middle of the core's supply pins, so the M6 pins between the middle and
+the nearest M7 strap carry it all: the first whole run read 5.9% on VDD and
+6.7% on VSS (run R12). A pair of 3 um M7 straps over each core's middle took
+VDD to 2.1% and left VSS where it was (run R13); both stay open, and the wide
+straps break M7's 640 nm width limit (run R14).
+
 Scan and clock gating
 ---------------------
 

@@ -122,3 +122,53 @@ file.
      - 2,342
      - n/a
      - ``r9_clean_run.rst``
+   * - R10
+     - top
+     - routed, GDS (main build, all stages at 8 threads)
+     - +8.6
+     - 0
+     - +8.4 (FF)
+     - n/a
+     - 133
+     - n/a
+     - ``r10_top_clock.rst``
+   * - R11
+     - core
+     - whole sign-off: SIGNOFF PASS
+     - +1.87 (sign-off)
+     - 0
+     - +12.9 (sign-off)
+     - 0
+     - 0 (deck: 0)
+     - 13,344
+     - ``r11_core_signoff.rst``
+   * - R12
+     - top
+     - whole sign-off, stopped in drc
+     - (sign-off) func pass
+     - 0
+     - -212 (shift)
+     - n/a
+     - not reached
+     - n/a
+     - ``r12_top_signoff.rst``
+   * - R13
+     - top
+     - named sign-off checks on the final layout
+     - -0.9 (sign-off)
+     - -0.9
+     - pass (sign-off)
+     - n/a
+     - 133 (router)
+     - n/a
+     - ``r13_top_final.rst``
+   * - R14
+     - top
+     - sign-off drc alone on the final GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 35,109 (deck)
+     - n/a
+     - ``r14_top_drc.rst``

@@ -13,37 +13,43 @@ and 55 SRAMs.
 
 <img src="doc/img/rme_top_routed.png" width="360" alt="routed rme_top: four cores in a 2x2 cluster, the top's logic in the north-west block, the notch at the north-east">
 
-**Status: not signed off.** Both levels route to GDS. The core passes 26
-checks of the sign-off command and stays open on one DRC marker in the
-deck's sample; the top has had no whole sign-off run, misses setup by
-72.6 ps in a clean run and leaves router violations. `signoff/pending`
+**Status: the core is signed off; the top is not.** The core passes all 28
+checks of the sign-off command (SIGNOFF PASS, run R11). The top has had one
+whole sign-off run (R12), stopped in its drc check after every other check
+had reported; the four misses it found are fixed, and the final top layout
+was then judged by the command in two runs of its own, every check but the
+RTL-only ones (R13) and drc alone (R14). On the final top, timing passes at every corner and mode but one endpoint at SS (-0.887 ps), LVS passes, and drc, one router marker, two port buffers and the IR drop (VDD 2.1%, VSS 6.7% against 1.7%) stay open. `signoff/pending`
 lists every open item with its figure. RTL freeze: the core's outline is
 269.46 x 179.55 um (48,381 um2) at 62.0% placed utilization, and the top's
 L-shaped die is 584.01 x 603.99 um less a 233.604 x 211.41 um notch
-(303,350 um2).
+(303,350 um2); the RTL changes since freeze, each with its reason, are
+listed in `doc/plan.rst`.
 
 ## Targets
 
 "Flow" is the flow's own timer after routing and extraction, with the
-grade's derates; "sign-off" is `signoff run`. Runs are recorded in `runs/`,
-with the commit each ran on; the README's figures stand at commit
-`764eec8` and later unless a row names an earlier run.
+grade's derates; "sign-off" is `signoff run`. Runs are recorded in `runs/`.
+The figures are those of commit `d5ebf5e` (the layouts; later commits change constraints, scripts of the stream and records only, and CI's clean builds give byte-identical DEFs) (core of R11, top of R13/R14)
+unless a row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +8.3 ps; flow +5.0 ps at SS | R8, R7 |
-| clock, top | 740.7 ps | flow -72.6 ps at SS in a clean run (+5.3 ps in R7) (open) | R9 |
-| hold | at SS with aging, at FF without | core: sign-off +10.0 ps; top: flow +9.8 ps at FF | R8, R9 |
-| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload` |
-| SLVT share | at most 32% of cells | core 12.4% (routed), top 1.4% (synthesized) | R3, R1 |
+| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +1.87 ps at SS (flow +5.0 ps) | R11 |
+| clock, top | 740.7 ps | sign-off -0.887 ps at SS on load_data[0] (1 of 16,052 endpoints; open); TT, FF and shift pass. Flow +5.1 ps at SS | R13 |
+| hold | at SS with aging, at FF without | core: sign-off +12.9 ps (FF), +21.5 ps (SS); top: sign-off passes at SS, TT and FF, func and shift; flow +5.7 ps (SS), +12.8 ps (FF) | R11, R13 |
+| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R11 |
+| SLVT share | at most 32% of cells | core 13.3%, top 9.0% (routed) | own check on R11, R13 |
 | core utilization | 62%, 3:2 outline | 62.0% placed in 269.46 x 179.55 um | R6 |
-| clock-pin slew | 45 ps at every corner | core 43.2 ps worst at SS; top not measured | own check on R3 |
-| skew | 60 ps in a core, 120 ps across levels | core 37.4 ps at SS; flat not measured on a routed top | own check on R3 |
-| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.42% VDD, 0.48% VSS; top not run | R8 |
-| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | in the SDC and timed by the flow at the top; not by sign-off | R9 |
-| clock trunk layers | M5-M6 in a core, M6-M7 at the top | core: 2 pieces on M4 (3.3 and 2.6 um); top: 40 pieces below M6 (open) | R7 |
-| router violations | none | core 0; top 2,342 in a clean run (open) | R8, R9 |
-| sign-off | SIGNOFF PASS at both levels | core: 26 passed, drc open; top: not run | R8 |
+| clock-pin slew | 45 ps at every corner | core 45.5 ps at u_stepper.u_state's SRAM pin at SS (open; 38.6 TT, 35.3 FF); top 56.6 ps at SS at a core trunk repeater, 3 pins over (open) | own check |
+| skew | 60 ps in a core, 120 ps across levels | core 36.8 ps at SS; across levels 81.3 ps at SS, 53.7 at TT, 50.6 at FF over 62,261 registers | own check |
+| flat timing | no negative slack across the hierarchy | func SS setup -18.8 ps on load_data[0] (budgets from the mean of all 62,261 registers; open); hold +21.5 ps; TT, FF and shift pass | own check on R11, R13 |
+| scan and reset | every chain shifts; no control output unknown after reset | all 20 chains of the top and 4 of the core shift; four-state start passes | own check |
+| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.53% VDD, 0.47% VSS; top VDD 2.11% (5.91% before the M7 straps over the cores' middles), VSS 6.71%; summed 2.64% and 7.18% (open) | R11, R13 |
+| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in the top's SDC | R13 |
+| clock trunk layers | M5-M6 in a core, M6-M7 at the top | core: 24 faults in 4 gated trees (jogs on M3-M4 up to 2.9 um); top: 188 faults on 3 nets (open) | own check |
+| router violations | none | core 0; top 133: 132 markers between the pixel ports and the notch (DRT-9950), 1 at a reorder SRAM pin (open) | R11, R10 |
+| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes (R13); the deck finds 4 rules beyond a stock block's, 35,109 markers in 720 windows (open, R14) | R11, R13, R14 |
+| sign-off | SIGNOFF PASS at both levels | core: SIGNOFF PASS; top: no whole run to its end; 18 of the 23 checks run on the final layout pass, routing (1 marker), ir, slack (-0.887 ps) and electrical (2 ports) fail, goals wants the bench, which ran in R12 (R13); drc fails (R14) | R11, R13, R14 |
 
 ## The grade
 
