@@ -119,9 +119,9 @@ proc placed_cells {} {
   return $cells
 }
 
-# Sign-off wants a buffer at every port that switches. Ports whose net
-# reaches no buffer or inverter get one beside the pin; returns the count
-# (with count_only, only counts them).
+# Sign-off wants a buffer between every port that switches and the logic.
+# Ports whose net reaches any cell other than a buffer or an inverter get one
+# beside the pin; returns the count (with count_only, only counts them).
 proc buffer_bare_ports {{count_only 0}} {
   set block [ord::get_db_block]
   set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -144,11 +144,13 @@ proc buffer_bare_ports {{count_only 0}} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
       continue
     }
+    # A port is bare when any cell on its net is not a buffer or an inverter:
+    # such a net needs a buffer of its own between the port and the logic.
     set inside [$net getITerms]
-    set bare [llength $inside]
+    set bare 0
     foreach iterm $inside {
-      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-        set bare 0
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
       }
     }
     if {!$bare} {

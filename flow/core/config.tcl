@@ -36,3 +36,8 @@ set place_density 0.65
 
 # chains of each clock port
 set scan_domains {clk {0 1 2 3}}
+
+# clock slew: an SRAM whose nearest leaf buffer stands over 25 um from its
+# clock pin gets a second buffer beside the pin (the stepper's state SRAM
+# read 45.5 ps at SS, 30.6 um from its leaf buffer, with one)
+set sram_sibling_reach 25.0
