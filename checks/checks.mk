@@ -52,13 +52,13 @@ define sessions
 endef
 
 .PHONY: own-checks check-clock-slew check-skew check-slvt check-trunk-layers check-flat-timing \
-        check-ir-sum check-scan-flush check-xprop own-checks-selftest
+        check-ir-sum check-drc-inner-memories check-scan-flush check-xprop own-checks-selftest
 
 # All of them, each to its end, then one verdict.
 own-checks:
 	@failed=""; \
 	for check in check-clock-slew check-skew check-slvt check-trunk-layers check-flat-timing \
-	             check-ir-sum check-scan-flush check-xprop; do \
+	             check-ir-sum check-drc-inner-memories check-scan-flush check-xprop; do \
 	  echo "=== $$check"; \
 	  $(MAKE) --no-print-directory -f checks/checks.mk $$check || failed="$$failed $$check"; \
 	done; \
@@ -100,6 +100,14 @@ check-flat-timing:
 
 check-ir-sum:
 	python3 checks/ir_sum.py --core $(FINAL_CORE_REPORT) --top $(FINAL_TOP_REPORT) --max-pct $(IR_PCT)
+
+# the top's drc markers that lie on the supply pins of the memories inside
+# the cores, which the deck sees without their pins (see checks/README.rst)
+FINAL_TOP_MARKERS ?= $(SIGNOFF_DIR)/rme_top/drc/violations.txt
+CORE_SRAM_LEFS := $(foreach sram,fakeram_256x128 fakeram7_64x256 fakeregfile_64x64,$(KIT_LEF)/$(sram).lef)
+check-drc-inner-memories:
+	python3 checks/drc_inner_memories.py --report $(FINAL_TOP_REPORT) --markers $(FINAL_TOP_MARKERS) \
+	  --top-def $(FINAL_TOP_DEF) --block-def $(FINAL_CORE_DEF) --lef $(FINAL_CORE_LEF) $(CORE_SRAM_LEFS)
 
 check-scan-flush:
 	@status=0; \

@@ -93,6 +93,21 @@ expect pass ir_good python3 checks/ir_sum.py --core $cases/good/report_core.json
 expect fail ir_over python3 checks/ir_sum.py --core $cases/good/report_core.json --top $cases/bad/report_top_high_drop.json
 expect fail ir_no_figure python3 checks/ir_sum.py --core $cases/good/report_core.json --top $cases/bad/report_top_no_ir.json
 
+# DRC markers on the memories inside the block
+sram_lef=$lef/fakeram_256x128.lef
+drc_inner() {
+  python3 checks/drc_inner_memories.py --report "$1" --markers "$2" --top-def $cases/good/drc_top.def \
+    --block-def $cases/good/drc_block.def --lef $cases/good/drc_block.lef "$sram_lef"
+}
+sed -f $cases/bad/drc_marker_outside.sed $cases/good/drc_markers.txt > "$out/drc_marker_outside.txt"
+sed -f $cases/bad/drc_other_rule.sed $cases/good/drc_report.json > "$out/drc_other_rule.json"
+sed -f $cases/bad/drc_not_run.sed $cases/good/drc_report.json > "$out/drc_not_run.json"
+expect pass drc_inner_good drc_inner $cases/good/drc_report.json $cases/good/drc_markers.txt
+expect fail drc_inner_marker_outside drc_inner $cases/good/drc_report.json "$out/drc_marker_outside.txt"
+expect fail drc_inner_other_rule drc_inner "$out/drc_other_rule.json" $cases/good/drc_markers.txt
+expect fail drc_inner_not_run drc_inner "$out/drc_not_run.json" $cases/good/drc_markers.txt
+expect fail drc_inner_missing_markers drc_inner $cases/good/drc_report.json $cases/good/missing.txt
+
 # scan shift
 flush() {
   local name=$1

@@ -1,0 +1,2 @@
+# the drc check could not run
+s#"status": "fail", "items"#"status": "error", "items"#
