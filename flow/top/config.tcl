@@ -44,10 +44,13 @@ set macro_row_halo_x 1.08
 set macro_row_halo_y 0.54
 
 set clock_pin_layer M6
-# supply: pitch of the M8 straps over the whole die, and the width of the
-# pair of M7 straps over the middle of each core, um
+# supply: pitch of the M8 straps over the whole die and over the cores, of
+# the M9 straps, and the number of pairs of M7 straps in the band over the
+# middle of each core
 set m8_pitch 19.2
-set core_middle_strap 3.0
+set core_m8_pitch 9.6
+set m9_pitch 9.6
+set core_middle_pairs 4
 
 # side of the window in the M7 blockage over each core's clk pin, um
 set clock_pin_window 2.0
@@ -77,6 +80,9 @@ set tree_gate_latency [env_or PNR_TREE_GATE_LATENCY 1]
 # Functional ECO rounds, each on the extracted wires of the one before: the
 # routes of one round's repairs moved other paths by a few ps.
 set eco_rounds 3
+# Sign-off's timer read the top's worst setup path 6 ps below the flow's
+# (load_data[0], -0.887 ps against +5.1 ps), so the rounds aim at 15 ps.
+set eco_setup_margin 15
 # ... which put back the buffers at input ports that their repairs took off
 set eco_port_buffers 1
 
