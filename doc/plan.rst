@@ -297,7 +297,14 @@ the middle of the core's supply pins, so the M6 pins between the middle and
 the nearest M7 strap carry it all: the first whole run read 5.9% on VDD and
 6.7% on VSS (run R12). A pair of 3 um M7 straps over each core's middle took
 VDD to 2.1% and left VSS where it was (run R13); both stay open, and the wide
-straps break M7's 640 nm width limit (run R14).
+straps break M7's 640 nm width limit (run R14). The pair had lost its
+ground strap, which lay on the regular power strap. It is now a band of four
+pairs of 0.544 um M7 straps at each core's middle, with M8 at 9.6 um over
+the cores (19.2 um elsewhere, where each further strap brings stacks down to
+M5 over the top's own logic) and M9 at 9.6 um: VDD 1.47% and VSS 1.27% in a
+diagnostic analysis that gives R13's figures on R13's grid (run R16), not
+yet judged by the sign-off command. The top's stacks from M5 to M8 keep to
+seven cuts a layer, so that their M6 pads stay under M6's 640 nm limit.
 
 Scan and clock gating
 ---------------------

@@ -172,3 +172,23 @@ file.
      - 35,109 (deck)
      - n/a
      - ``r14_top_drc.rst``
+   * - R15
+     - core
+     - whole sign-off run on the core with port buffers everywhere
+     - +5.2 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - n/a
+     - 0 (deck)
+     - 13,326
+     - ``r15_core_signoff.rst``
+   * - R16
+     - top
+     - supply grid, diagnostic static analysis and a routed trial
+     - +7.0
+     - 0
+     - +6.0 (SS)
+     - n/a
+     - 133 (router)
+     - n/a
+     - ``r16_top_grid.rst``
