@@ -192,3 +192,13 @@ file.
      - 133 (router)
      - n/a
      - ``r16_top_grid.rst``
+   * - R17
+     - top
+     - sign-off slack and electrical on this commit's top
+     - +9.6 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - n/a
+     - n/a
+     - n/a
+     - ``r17_top_timing.rst``

@@ -25,7 +25,10 @@ top's last sign-off figures are those of R13 and R14 on the layout of
 the IR drop (VDD 2.1%, VSS 6.7% against 1.7%) were open. This commit changes
 the top's supply grid for the IR drop and for three of R14's four drc rules
 (R16: VDD 1.47% and VSS 1.27% in a diagnostic analysis) and the ECO rounds'
-setup margin; no sign-off run has judged that layout yet. The fourth drc
+setup margin. On that layout sign-off timing passes at every corner and
+mode (setup +9.6 ps, hold +4.7 ps) and every port has its buffer, with two
+slews over 70 ps (75.1 and 71.3 ps) open (R17, slack and electrical only);
+no whole run has judged it yet. The fourth drc
 rule, M4.W.3, lies on the via pads onto the memories inside the cores,
 which the command's deck sees without their pins: it stays open as a
 `tool:` row, and an own check stands in for it. `signoff/pending` lists
@@ -41,13 +44,14 @@ listed in `doc/plan.rst`.
 grade's derates; "sign-off" is `signoff run`. Runs are recorded in `runs/`.
 The sign-off figures are those of the runs named: R11 on the core of
 commit `d5ebf5e`, R15 on the core of `2031746` (the core of this commit),
-R13 and R14 on the top of `d5ebf5e`. The flow's figures of the top and R16
-are those of this commit's layout, which no sign-off run has judged.
+R13 and R14 on the top of `d5ebf5e`, R17 (slack and electrical only) on the
+top of this commit. The flow's figures of the top and R16 are those of this
+commit's layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +5.2 ps at SS (flow +4.5 ps) | R15 |
-| clock, top | 740.7 ps | sign-off -0.887 ps at SS on load_data[0] on the layout of R13 (open); flow on this commit's layout +7.0 ps at SS, with the ECO rounds aiming at 15 ps | R13, flow |
+| clock, top | 740.7 ps | sign-off setup +9.6 ps, hold +4.7 ps on this commit's layout, every mode and corner (R17); flow +7.0 ps at SS | R17 |
 | hold | at SS with aging, at FF without | core: sign-off +5.8 ps (R15); top: sign-off passes at SS, TT and FF, func and shift (R13); flow on this commit's layout +6.0 ps (SS) | R15, R13 |
 | sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R11 |
 | SLVT share | at most 32% of cells | core 13.3%, top 9.0% (routed) | own check on R11, R13 |
