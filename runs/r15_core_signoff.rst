@@ -26,7 +26,7 @@ net whose other eight loads lie 50 um east, next to its buffer; the new
 scan_en port buffer gave the tree another shape. With the run's own SPEF of
 the net (11.4 fF, 1.7 kOhm), OpenROAD's timer gives 70.66 ps at the pin and
 the router's timer, which the flow's repairs use, 14.1 ps, so no repair saw
-it. Both were run by hand on the same database and SPEF.
+it. Both timers read the same database and SPEF, outside the flow.
 
 Not fixed in this pass: a repair on the flow's timer cannot see the pin.
 A stage that reads the slews with OpenROAD's timer and buffers the far
