@@ -17,13 +17,12 @@ one marker elsewhere fails it.
 """
 
 import argparse
-import json
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from trunk_layers import fail, read, section  # noqa: E402
+from trunk_layers import fail, read, read_json, section  # noqa: E402
 
 TOLERANCE_UM = 0.001
 
@@ -114,13 +113,7 @@ def inner_pins(top_def, block_def, block, lef):
 
 def failing_rules(path):
     """Names of the rules on which the top's drc check failed."""
-    try:
-        with open(path) as stream:
-            report = json.load(stream)
-    except OSError as error:
-        fail(f"missing input {path}: {error.strerror}")
-    except json.JSONDecodeError as error:
-        fail(f"cannot read {path}: {error}")
+    report = read_json(path)
     check = report.get("checks", {}).get("drc")
     if not isinstance(check, dict):
         fail(f"{path}: the drc check did not run")

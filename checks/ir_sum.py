@@ -2,25 +2,14 @@
 """Static IR drop of the core and the top added up, rail by rail."""
 
 import argparse
-import json
 import re
-import sys
 
-
-def fail(message):
-    print(f"FAIL: {message}")
-    sys.exit(1)
+from trunk_layers import fail, read_json
 
 
 def level_drops(path):
     """Worst drop of the level, and each rail's drop where the report has it."""
-    try:
-        with open(path) as stream:
-            report = json.load(stream)
-    except OSError as error:
-        fail(f"missing input {path}: {error.strerror}")
-    except json.JSONDecodeError as error:
-        fail(f"cannot read {path}: {error}")
+    report = read_json(path)
     figure = report.get("figures", {}).get("ir_drop_pct")
     if isinstance(figure, dict):
         figure = figure.get("value")

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import re
 import sys
 
@@ -22,6 +23,14 @@ def read(path):
             return stream.read()
     except OSError as error:
         fail(f"missing input {path}: {error.strerror}")
+
+
+def read_json(path):
+    """A JSON file, such as a sign-off report.json; fails where it is missing or unreadable."""
+    try:
+        return json.loads(read(path))
+    except json.JSONDecodeError as error:
+        fail(f"cannot read {path}: {error}")
 
 
 def section(text, name, path):

@@ -72,7 +72,6 @@ pdngen
 # M6, whose via from the trunk on M7 otherwise overlapped the blockage
 # (four router shorts, one at each core's pin).
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach name {u_core0 u_core1 u_core2 u_core3} {
   set inst [$block findInst $name]
   set box [$inst getBBox]
