@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 lappend stages 9_cts 10_cts_repair 11_shift_hold 12_route_global 13_route_detail 14_fill 15_eco 16_eco_shift \
-  17_eco_hold_ff
+  17_eco_hold_ff 18_eco_slew
 
 # Behind the tree the SDC takes the port budgets from the registers' mean
 # clock arrival, so every step after it reads the SDC in that form.
@@ -182,6 +182,26 @@ proc buffer_bare_ports {{count_only 0}} {
   return $added
 }
 
+# The incremental session keeps the wires of nets whose pins a resized or
+# moved cell shifted, clock nets among them, so those wires go first.
+proc clear_moved_wires {before} {
+  set block [ord::get_db_block]
+  set cleared 0
+  dict for {name state} [placed_cells] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "ECO: wires of $cleared nets taken off"
+}
+
 # One ECO round on the routed layout, on extracted wires: where setup, hold
 # or a limit fails, repair, incremental routing and fill again. Returns 1 if
 # it changed the layout, 0 if nothing failed.
@@ -223,23 +243,7 @@ proc eco_round {setup_margin hold_margin} {
   }
   detailed_placement
 
-  # The incremental session keeps the wires of nets whose pins a resized or
-  # moved cell shifted, clock nets among them, so those wires go first.
-  set block [ord::get_db_block]
-  set cleared 0
-  dict for {name state} [placed_cells] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-      continue
-    }
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  puts "ECO: wires of $cleared nets taken off"
+  clear_moved_wires $before
   global_route -end_incremental
   detailed_route -output_drc [file join $::report_dir ${::stage}_route_drc.rpt] -verbose 1
   place_fillers
