@@ -50,7 +50,7 @@ set reorder_x [expr {$notch_x - $m - $reorder_gap - $bank_width}]
 set reorder_y [expr {$notch_y + $reorder_lift}]
 foreach name $reorder {
   put_macro $name $reorder_x $reorder_y MY
-  set reorder_y [expr {$reorder_y + $bank_height}]
+  set reorder_y [expr {$reorder_y + $bank_height + $reorder_stack_gap}]
 }
 
 # Link registers of the south row, fenced at both ends of their route: the

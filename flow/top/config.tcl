@@ -40,6 +40,10 @@ set reorder_gap 18.0
 # stood over u_core3's pin cluster and narrowed the links' way into it.
 set reorder_lift 15.0
 
+# The banks stand apart: abutting, the upper bank's lowest pin lay 0.06 um
+# above the lower bank's edge, and its wire there broke M4 spacing.
+set reorder_stack_gap 1.08
+
 set macro_row_halo_x 1.08
 set macro_row_halo_y 0.54
 
