@@ -202,3 +202,13 @@ file.
      - n/a
      - n/a
      - ``r17_top_timing.rst``
+   * - R18
+     - core
+     - whole sign-off run after the slew ECO stage: SIGNOFF PASS
+     - +5.2 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - n/a
+     - 0 (deck)
+     - 13,326
+     - ``r18_core_signoff.rst``
