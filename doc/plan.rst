@@ -273,6 +273,13 @@ short: the load path's handshake registers are fenced beside ``load_valid``
 and ``load_ready``, and a last ECO round at FF adds hold cells only up to
 2 ps of margin, since more took the ray inputs past their setup budget.
 
+The router's own timer reads far lower slews than OpenROAD's on nets with a
+long branch (14.1 ps against 70.66 ps at one clock gate's scan enable, run
+R15), so its repairs miss them. At both levels a last stage therefore reads
+the data-net slews with OpenROAD's extraction and timer, as the sign-off
+command does, and gives every net with a pin within 5% of the 70 ps limit a
+buffer halfway to its far loads (run R18).
+
 The top's logic and its three SRAMs occupy the northwest block above
 ``u_core2`` and the west part of ``u_core3``. The ray and model-load inputs
 enter on the west edge beside the ray queue, APB enters on the north edge,
