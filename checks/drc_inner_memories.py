@@ -119,7 +119,8 @@ def failing_rules(path):
         fail(f"{path}: the drc check did not run")
     status = check.get("status")
     items = check.get("items", [])
-    if status not in ("pass", "fail") or not items:
+    # "open" is a failure that signoff/pending lists
+    if status not in ("pass", "fail", "open") or not items:
         fail(f"{path}: the drc check ended as {status} with {len(items)} items")
     rules = []
     for item in items:

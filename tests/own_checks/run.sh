@@ -102,7 +102,9 @@ drc_inner() {
 sed -f $cases/bad/drc_marker_outside.sed $cases/good/drc_markers.txt > "$out/drc_marker_outside.txt"
 sed -f $cases/bad/drc_other_rule.sed $cases/good/drc_report.json > "$out/drc_other_rule.json"
 sed -f $cases/bad/drc_not_run.sed $cases/good/drc_report.json > "$out/drc_not_run.json"
+sed 's#"status": "fail", "items"#"status": "open", "items"#' $cases/good/drc_report.json > "$out/drc_open.json"
 expect pass drc_inner_good drc_inner $cases/good/drc_report.json $cases/good/drc_markers.txt
+expect pass drc_inner_open drc_inner "$out/drc_open.json" $cases/good/drc_markers.txt
 expect fail drc_inner_marker_outside drc_inner $cases/good/drc_report.json "$out/drc_marker_outside.txt"
 expect fail drc_inner_other_rule drc_inner "$out/drc_other_rule.json" $cases/good/drc_markers.txt
 expect fail drc_inner_not_run drc_inner "$out/drc_not_run.json" $cases/good/drc_markers.txt
