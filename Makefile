@@ -110,6 +110,13 @@ flow-ci: route-core floorplan-checks signoff-early
 
 ci: check flow-ci
 
+# The top's bump array as the sign-off IR analysis's feed points, from the
+# routed top's M9 straps; the file is committed, so rerun this after a
+# change to the top's grid.
+.PHONY: bump-sources
+bump-sources: build/rme_top/pnr/final.def flow/top/bump_sources.py
+	python3 flow/top/bump_sources.py $< signoff/rme_top.bumps.toml
+
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the own checks; the first failure stops it.
 signoff: gds-core gds-top

@@ -1,5 +1,6 @@
 # Oroblanco-RME top level with four hardened cores
-include = "signoff/rme_top.limits.toml"
+# the bump array's feed points (make bump-sources)
+include = ["signoff/rme_top.limits.toml", "signoff/rme_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
