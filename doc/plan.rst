@@ -309,9 +309,18 @@ ground strap, which lay on the regular power strap. It is now a band of four
 pairs of 0.544 um M7 straps at each core's middle, with M8 at 9.6 um over
 the cores (19.2 um elsewhere, where each further strap brings stacks down to
 M5 over the top's own logic) and M9 at 9.6 um: VDD 1.47% and VSS 1.27% in a
-diagnostic analysis that gives R13's figures on R13's grid (run R16), not
-yet judged by the sign-off command. The top's stacks from M5 to M8 keep to
-seven cuts a layer, so that their M6 pads stay under M6's 640 nm limit.
+diagnostic analysis that gives R13's figures on R13's grid (run R16). The
+sign-off command read 1.92% and 2.07% on it (run R19), with the worst drop
+at the upper reorder SRAM. The top's stacks from M5 to M8 keep to seven
+cuts a layer, so that their M6 pads stay under M6's 640 nm limit.
+
+Those figures feed each rail over the whole length of its M9 straps. The
+package is taken as an array of 16 um bumps on a 50 um grid for each rail,
+the VSS grid offset by half a pitch in x and y, and the top's sign-off
+configuration feeds the straps under each bump from there
+(``flow/top/bump_sources.py``). Fed so, the grid drops 5.30% on VDD and
+5.61% on VSS at the cores' middles (run R20), three times the top's share,
+so the grid has yet to be built for the bumps.
 
 Scan and clock gating
 ---------------------

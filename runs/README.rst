@@ -212,3 +212,23 @@ file.
      - 0 (deck)
      - 13,326
      - ``r18_core_signoff.rst``
+   * - R19
+     - top
+     - whole sign-off run to its end: 27 passed, ir fails, drc open (tool row)
+     - +10.5 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - n/a
+     - 0 (router check); M4.W.3 only (deck)
+     - 6,311
+     - ``r19_top_signoff.rst``
+   * - R20
+     - top
+     - sign-off IR alone, fed from the bump array
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r20_top_ir_bumps.rst``
