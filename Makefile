@@ -5,6 +5,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+include flow/content.mk
 include tools/tools.mk
 include tools/eqcheck.mk
 include checks/checks.mk
@@ -25,7 +26,7 @@ all: synth
 # grade constraints and flow settings from the installed kit
 grade: $(GRADE)
 
-$(GRADE): flow/grade.tcl
+$(GRADE): $(call content,flow/grade.tcl)
 	tclsh flow/grade.tcl build/grade
 
 # synthesis
@@ -34,12 +35,12 @@ synth: synth-core synth-top
 synth-core: $(CORE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(CORE_NETLIST): $(GRADE) $(CORE_RTL) $(SYNTH_SCRIPT) constraints/rme_core.func.sdc $(COMMON_SDC)
+$(CORE_NETLIST): $(call content,$(GRADE) $(CORE_RTL) $(SYNTH_SCRIPT) constraints/rme_core.func.sdc $(COMMON_SDC))
 	$(call synthesize,rme_core)
 	python3 flow/cell_counts.py --max-slvt 32 $@
 
-$(TOP_NETLIST): $(GRADE) $(TOP_RTL) $(CORE_VIEW) $(SYNTH_SCRIPT) constraints/rme_top.func.sdc \
-                 constraints/rme_top.ports.sdc $(COMMON_SDC)
+$(TOP_NETLIST): $(call content,$(GRADE) $(TOP_RTL) $(CORE_VIEW) $(SYNTH_SCRIPT) constraints/rme_top.func.sdc \
+                 constraints/rme_top.ports.sdc $(COMMON_SDC))
 	$(call synthesize,rme_top)
 	python3 flow/cell_counts.py --max-slvt 32 $@
 
