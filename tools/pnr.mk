@@ -1,6 +1,6 @@
 # Place-and-route stages of both levels with the router (laypnr). Each stage
 # reads the database of the one before, so a run restarts at the first stage
-# whose script, settings or input changed.
+# whose script, settings or input changed in content (flow/content.mk).
 #   make -f tools/pnr.mk place-core      core through placement, timing, picture
 #   make -f tools/pnr.mk place-top       top through placement, timing, picture
 #   make -f tools/pnr.mk route-core      core through the ECO rounds: final DEF, netlist, timing
@@ -14,6 +14,8 @@
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PNR_BUILD ?= $(PNR_ROOT)/build
 export PNR_BUILD
+STAMP_DIR := $(PNR_BUILD)/stamps
+include $(PNR_ROOT)/flow/content.mk
 RUN_STAGE := $(PNR_ROOT)/tools/run_stage.sh
 PNR_STAGES := 1_floorplan 2_taps 3_pdn 4_scan_swap 5_place_global 6_scan_stitch 7_repair 8_place_detail
 PNR_COMMON := $(PNR_ROOT)/flow/common/setup.tcl $(PNR_ROOT)/flow/common/macros.tcl
@@ -33,45 +35,45 @@ define pnr_level
 $(1)_DIR := $(PNR_BUILD)/$(1)/pnr
 $(1)_FINAL := $$($(1)_DIR)/$(lastword $(PNR_STAGES)).odb
 
-$$($(1)_DIR)/1_floorplan.odb: $(3) $(call stage_script,1_floorplan,$(2)) $(PNR_ROOT)/flow/$(2)/config.tcl $(PNR_COMMON)
+$$($(1)_DIR)/1_floorplan.odb: $$(call content,$(3) $(call stage_script,1_floorplan,$(2)) $(PNR_ROOT)/flow/$(2)/config.tcl $(PNR_COMMON))
 	PNR_NETLIST=$(firstword $(3)) $(RUN_STAGE) $(1) 1_floorplan
 
 $(foreach pair,$(join $(wordlist 1,7,$(PNR_STAGES)),$(addprefix :,$(wordlist 2,8,$(PNR_STAGES)))),
-$$($(1)_DIR)/$(word 2,$(subst :, ,$(pair))).odb: $$($(1)_DIR)/$(word 1,$(subst :, ,$(pair))).odb $(call stage_script,$(word 2,$(subst :, ,$(pair))),$(2)) $(PNR_COMMON)
+$$($(1)_DIR)/$(word 2,$(subst :, ,$(pair))).odb: $$(call content,$$($(1)_DIR)/$(word 1,$(subst :, ,$(pair))).odb $(call stage_script,$(word 2,$(subst :, ,$(pair))),$(2)) $(PNR_COMMON))
 	$(RUN_STAGE) $(1) $(word 2,$(subst :, ,$(pair)))
 )
 
-$$($(1)_DIR)/reports/placed_timing.txt: $$($(1)_FINAL) $(PNR_ROOT)/flow/common/report.tcl
+$$($(1)_DIR)/reports/placed_timing.txt: $$(call content,$$($(1)_FINAL) $(PNR_ROOT)/flow/common/report.tcl)
 	$(RUN_STAGE) $(1) report
 
-$$($(1)_DIR)/$(1)_placed.png: $$($(1)_FINAL) $(PNR_ROOT)/flow/common/image.tcl
+$$($(1)_DIR)/$(1)_placed.png: $$(call content,$$($(1)_FINAL) $(PNR_ROOT)/flow/common/image.tcl)
 	$(RUN_STAGE) $(1) image
 
 check-floorplan-$(2): $$($(1)_FINAL)
 	$(RUN_STAGE) $(1) check_floorplan
 
 # clock tree, routing, fill and the ECO round
-$$($(1)_DIR)/9_cts.odb: $$($(1)_FINAL) $(PNR_ROOT)/flow/common/9_cts.tcl $(ROUTE_COMMON) $(4)
+$$($(1)_DIR)/9_cts.odb: $$(call content,$$($(1)_FINAL) $(PNR_ROOT)/flow/common/9_cts.tcl $(ROUTE_COMMON) $(4))
 	$(RUN_STAGE) $(1) 9_cts
 $(foreach pair,$(join $(wordlist 1,9,$(ROUTE_STAGES)),$(addprefix :,$(wordlist 2,10,$(ROUTE_STAGES)))),
-$$($(1)_DIR)/$(word 2,$(subst :, ,$(pair))).odb: $$($(1)_DIR)/$(word 1,$(subst :, ,$(pair))).odb $(PNR_ROOT)/flow/common/$(word 2,$(subst :, ,$(pair))).tcl $(ROUTE_COMMON)
+$$($(1)_DIR)/$(word 2,$(subst :, ,$(pair))).odb: $$(call content,$$($(1)_DIR)/$(word 1,$(subst :, ,$(pair))).odb $(PNR_ROOT)/flow/common/$(word 2,$(subst :, ,$(pair))).tcl $(ROUTE_COMMON))
 	$(RUN_STAGE) $(1) $(word 2,$(subst :, ,$(pair)))
 )
-$$($(1)_DIR)/18_eco_slew.odb: $(PNR_ROOT)/flow/common/slew_survey.tcl
+$$($(1)_DIR)/18_eco_slew.odb: $$(call content,$(PNR_ROOT)/flow/common/slew_survey.tcl)
 $(1)_ROUTED := $$($(1)_DIR)/$(lastword $(ROUTE_STAGES)).odb
 
 # final DEF, netlist, rule check and trunk layers at SS; timing at TT and FF
-$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/reports/final_ss.txt &: $$($(1)_ROUTED) $(PNR_ROOT)/flow/common/final.tcl $(ROUTE_COMMON)
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/reports/final_ss.txt &: $$(call content,$$($(1)_ROUTED) $(PNR_ROOT)/flow/common/final.tcl $(ROUTE_COMMON))
 	PNR_CORNER=SS $(RUN_STAGE) $(1) final
-$$($(1)_DIR)/reports/final_tt.txt: $$($(1)_ROUTED) $(PNR_ROOT)/flow/common/final.tcl $(ROUTE_COMMON) $(4)
+$$($(1)_DIR)/reports/final_tt.txt: $$(call content,$$($(1)_ROUTED) $(PNR_ROOT)/flow/common/final.tcl $(ROUTE_COMMON) $(4))
 	PNR_CORNER=TT $(RUN_STAGE) $(1) final
-$$($(1)_DIR)/reports/final_ff.txt: $$($(1)_ROUTED) $(PNR_ROOT)/flow/common/final.tcl $(ROUTE_COMMON) $(4)
+$$($(1)_DIR)/reports/final_ff.txt: $$(call content,$$($(1)_ROUTED) $(PNR_ROOT)/flow/common/final.tcl $(ROUTE_COMMON) $(4))
 	PNR_CORNER=FF $(RUN_STAGE) $(1) final
 
-$$($(1)_DIR)/$(1)_routed.png: $$($(1)_DIR)/final.def $(PNR_ROOT)/flow/common/image_routed.tcl
+$$($(1)_DIR)/$(1)_routed.png: $$(call content,$$($(1)_DIR)/final.def $(PNR_ROOT)/flow/common/image_routed.tcl)
 	$(RUN_STAGE) $(1) image_routed
 
-$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def $(PNR_ROOT)/flow/common/gds.sh $(5)
+$$($(1)_DIR)/final.gds: $$(call content,$$($(1)_DIR)/final.def $(PNR_ROOT)/flow/common/gds.sh $(5))
 	$(RUN_STAGE) $(1) gds
 
 route-$(2): $$($(1)_DIR)/final.def $$($(1)_DIR)/reports/final_tt.txt $$($(1)_DIR)/reports/final_ff.txt \
@@ -95,11 +97,11 @@ else
 CORE_VIEW_INPUTS := $(rme_core_ROUTED) $(PNR_ROOT)/flow/core/views.tcl $(ROUTE_COMMON)
 CORE_VIEW_STAGE := views
 endif
-$(CORE_VIEWS)/rme_core.lef $(CORE_VIEWS)/rme_core_ss.lib &: $(CORE_VIEW_INPUTS)
+$(CORE_VIEWS)/rme_core.lef $(CORE_VIEWS)/rme_core_ss.lib &: $(call content,$(CORE_VIEW_INPUTS))
 	PNR_CORNER=SS $(RUN_STAGE) rme_core $(CORE_VIEW_STAGE)
-$(CORE_VIEWS)/rme_core_tt.lib: $(CORE_VIEW_INPUTS)
+$(CORE_VIEWS)/rme_core_tt.lib: $(call content,$(CORE_VIEW_INPUTS))
 	PNR_CORNER=TT $(RUN_STAGE) rme_core $(CORE_VIEW_STAGE)
-$(CORE_VIEWS)/rme_core_ff.lib: $(CORE_VIEW_INPUTS)
+$(CORE_VIEWS)/rme_core_ff.lib: $(call content,$(CORE_VIEW_INPUTS))
 	PNR_CORNER=FF $(RUN_STAGE) rme_core $(CORE_VIEW_STAGE)
 
 .PHONY: place-core place-top route-core route-top gds-core gds-top check-floorplan-core check-floorplan-top
