@@ -97,6 +97,9 @@ make gds-top     # the top to GDS (the core first)
 make signoff     # every level to GDS, the sign-off command, the own checks
 ```
 
+Make redoes a step when one of its inputs changes in content, not in date
+(`flow/content.mk` keeps a checksum of each input under `build/stamps`).
+
 `make ci` checks the design description, runs `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, and beside it the flow at
 full size through detailed routing at both levels, the early sign-off and
