@@ -48,13 +48,25 @@ set macro_row_halo_x 1.08
 set macro_row_halo_y 0.54
 
 set clock_pin_layer M6
-# supply: pitch of the M8 straps over the whole die and over the cores, of
-# the M9 straps, and the number of pairs of M7 straps in the band over the
-# middle of each core
-set m8_pitch 19.2
-set core_m8_pitch 9.6
+# supply: pitch of the M8 straps over the top's own logic; the regular M9
+# pattern (pitch, and the first VSS strap's offset from the core area's
+# edge); the M9 spine over each column of macros (strap width and pitch,
+# straps a rail over a core and over an SRAM, the innermost strap's middle
+# from the macros' middle, and the least distance from the outermost spine
+# strap's middle to a regular strap's middle); the M8 straps over the cores
+# (how far a VSS strap's middle lies below its VSS pin); and the pairs of M7
+# straps in the band over the middle of each core
+set m8_pitch 9.6
 set m9_pitch 9.6
-set core_middle_pairs 4
+set m9_offset 4.0
+set spine_width 2.0
+set spine_pitch 3.0
+set spine_straps 5
+set sram_spine_straps 2
+set spine_inner 3.0
+set spine_clearance 4.0
+set core_m8_below 1.2
+set core_middle_pairs 5
 
 # side of the window in the M7 blockage over each core's clk pin, um
 set clock_pin_window 2.0
