@@ -115,8 +115,10 @@ ci: check flow-ci
 # routed top's M9 straps; the file is committed, so rerun this after a
 # change to the top's grid.
 .PHONY: bump-sources
+BUMP_LEFS := build/rme_core/views/rme_core.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 bump-sources: build/rme_top/pnr/final.def flow/top/bump_sources.py
-	python3 flow/top/bump_sources.py $< signoff/rme_top.bumps.toml
+	python3 flow/top/bump_sources.py $< signoff/rme_top.bumps.toml --lef $(BUMP_LEFS)
 
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # then the own checks; the first failure stops it.
