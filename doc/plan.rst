@@ -300,27 +300,40 @@ drops add. SRAM power for the analysis is 3.0 mW for each 256x128 and 64x256,
 1.8 mW for each 256x64 and 1.2 mW for each 64x64.
 
 The sign-off command's IR analysis of the top draws each core's current at
-the middle of the core's supply pins, so the M6 pins between the middle and
-the nearest M7 strap carry it all: the first whole run read 5.9% on VDD and
-6.7% on VSS (run R12). A pair of 3 um M7 straps over each core's middle took
-VDD to 2.1% and left VSS where it was (run R13); both stay open, and the wide
-straps break M7's 640 nm width limit (run R14). The pair had lost its
-ground strap, which lay on the regular power strap. It is now a band of four
-pairs of 0.544 um M7 straps at each core's middle, with M8 at 9.6 um over
-the cores (19.2 um elsewhere, where each further strap brings stacks down to
-M5 over the top's own logic) and M9 at 9.6 um: VDD 1.47% and VSS 1.27% in a
-diagnostic analysis that gives R13's figures on R13's grid (run R16). The
-sign-off command read 1.92% and 2.07% on it (run R19), with the worst drop
-at the upper reorder SRAM. The top's stacks from M5 to M8 keep to seven
-cuts a layer, so that their M6 pads stay under M6's 640 nm limit.
+the middle of each of its M6 supply pins, on one vertical line over the
+core's middle (28 pins a rail, 6.9 mA each), and each SRAM's current at the
+middle of its M4 bars; M7 to M9 are 0.4 ohm a square in that analysis. The
+first whole run read 5.9% on VDD and 6.7% on VSS (run R12); a band of M7
+straps at each core's middle and denser M8 and M9 took the top to 1.92% and
+2.07% (run R19), with each rail fed over the whole length of its M9 straps.
+Fed from a bump array, as a package feeds it, that grid dropped 5.30% and
+5.61% (run R20), so the grid was built anew for the bumps (run R21):
 
-Those figures feed each rail over the whole length of its M9 straps. The
-package is taken as an array of 16 um bumps on a 50 um grid for each rail,
-the VSS grid offset by half a pitch in x and y, and the top's sign-off
-configuration feeds the straps under each bump from there
-(``flow/top/bump_sources.py``). Fed so, the grid drops 5.30% on VDD and
-5.61% on VSS at the cores' middles (run R20), three times the top's share,
-so the grid has yet to be built for the bumps.
+- Bumps of 16 um. A regular array of 50 um a rail covers the die; the VSS
+  bumps stand in the VDD bumps' columns, 25 um lower, so that every column
+  of the top's logic, the west margin's too, has both rails. Over the
+  middle of each core and of each top-level SRAM stands a double column:
+  VDD bumps west and VSS bumps east of the middle, 4 um apart, a row every
+  25 um; regular bumps closer than 4 um to a column bump are left out.
+  Each bump contacts the M9 straps of its rail that run under its whole
+  width. ``flow/top/bump_sources.py`` writes the contacts from the routed
+  DEF into the top's sign-off configuration (``make bump-sources``).
+- M9: under each double column a spine, a band of 2 um VDD straps west of
+  the middle and one of VSS straps east of it, 3 um apart, five a rail over
+  a core and two over an SRAM; elsewhere 1.6 um VSS and VDD pairs every
+  9.6 um.
+- M8 over the cores at the period of the cores' supply pins (6.4 um), 2 um
+  wide, each strap just beside its pin, so that every pin rises to M8
+  where it lies; elsewhere 1.6 um pairs every 9.6 um, which also bring each
+  SRAM bar's current up its thin M5 straps to M8 within 4.8 um.
+- M7 over the cores: a band of five pairs at the middle, whose first VSS
+  strap ends 64 nm west of the middle and first VDD strap starts 64 nm east
+  of it (the M6 pins are 0.29 um wide: 1.3 ohm a um), and regular pairs
+  every 12.8 um.
+
+The top's stacks from M5 to M8 keep to seven cuts a layer, so that their M6
+pads stay under M6's 640 nm limit. The figures of this grid are in the
+README's table.
 
 Scan and clock gating
 ---------------------
