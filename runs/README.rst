@@ -232,3 +232,13 @@ file.
      - n/a
      - n/a
      - ``r20_top_ir_bumps.rst``
+   * - R21
+     - top
+     - diagnostic supply analyses and top flows for the grid of the bump array
+     - +2.3 (six threads)
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 132 (router)
+     - n/a
+     - ``r21_top_grid_bumps.rst``
