@@ -231,6 +231,9 @@ proc eco_round {setup_margin hold_margin} {
   }
   if {$worst_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    if {[sta::worst_slack -min] < $hold_margin} {
+      hold_vt_swap $hold_margin [expr {[info exists ::eco_hold_swap_floor] ? $::eco_hold_swap_floor : $setup_margin}]
+    }
   }
 
   # hold buffers in front of SRAM pins can break the slew limit
@@ -252,6 +255,74 @@ proc eco_round {setup_margin hold_margin} {
   extract_parasitics -for_timing
   report_summary repaired
   return 1
+}
+
+# Hold by threshold flavour. The hold repair adds buffers only, and leaves a
+# path whose setup slack is smaller than a buffer's delay (the top's
+# ray_valid to u_ray_queue.stored[3], -0.4 ps of hold against 18.4 ps of
+# setup at SS). On each such path one cell takes the next slower flavour of
+# the same footprint (SLVT to LVT, LVT to RVT), whose pins and outline are the
+# same, so no wire changes: of the cells whose change leaves at least
+# setup_floor ps of setup slack at their output (a level's
+# eco_hold_swap_floor, or the round's setup margin), the one that gains the
+# most hold. A path where no cell qualifies is left as it is.
+proc hold_vt_swap {hold_margin setup_floor} {
+  set block [ord::get_db_block]
+  set given_up {}
+  set swaps 0
+  for {set pass 0} {$pass < 100} {incr pass} {
+    set changed 0
+    foreach end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set endpoint [get_full_name [get_property $end endpoint]]
+      if {[dict exists $given_up $endpoint]} {
+        continue
+      }
+      set hold [get_property $end slack]
+      set best ""
+      set best_hold $hold
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        set old [$inst getMaster]
+        if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} [$old getName] -> stem flavour]} {
+          continue
+        }
+        set new [[ord::get_db] findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
+        if {$new eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $new
+        set setup [get_property [get_pins [get_full_name $pin]] slack_max]
+        set gained [get_property [get_pins $endpoint] slack_min]
+        $inst swapMaster $old
+        if {$setup >= $setup_floor && $gained > $best_hold} {
+          set best_hold $gained
+          set best [list $inst $new $setup]
+        }
+      }
+      if {$best eq ""} {
+        dict set given_up $endpoint 1
+        puts [format "ECO: hold at %s stays %.1f ps: no cell on its path can slow down" $endpoint $hold]
+        continue
+      }
+      lassign $best inst new setup
+      puts [format "ECO: hold flavour %s %s -> %s: hold at %s %.1f -> %.1f ps, setup at the cell %.1f ps" \
+        [$inst getName] [[$inst getMaster] getName] [$new getName] $endpoint $hold $best_hold $setup]
+      $inst swapMaster $new
+      incr swaps
+      set changed 1
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts [format "ECO: %d flavour changes for hold, worst hold %.1f ps" $swaps [sta::worst_slack -min]]
 }
 
 proc report_summary {name} {

@@ -101,6 +101,10 @@ set eco_rounds 3
 set eco_setup_margin 15
 # ... which put back the buffers at input ports that their repairs took off
 set eco_port_buffers 1
+# Where hold buffers can't fit, a slower flavour of a cell on the path may
+# take setup down to this (ps): 4 ps above the 6 ps by which sign-off read
+# the worst setup below the flow
+set eco_hold_swap_floor 10
 
 # The cores' own clock trunk (flow/top/core_clock.tcl): from the port on the
 # west edge along the channel between the rows for the south cores, and up
