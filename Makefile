@@ -15,7 +15,7 @@ TOP_RTL := $(wildcard rtl/common/*.sv rtl/top/*.sv) rtl/core/rme_core.sv
 CORE_NETLIST := build/rme_core/synth/rme_core.synth.v
 TOP_NETLIST := build/rme_top/synth/rme_top.synth.v
 GRADE := build/grade/grade.sdc
-CORE_VIEW := $(wildcard build/rme_core/views/rme_core_ss.lib)
+CORE_VIEW := build/rme_core/views/rme_core_ss.lib
 COMMON_SDC := constraints/grade.sdc constraints/drive_load.sdc
 
 .PHONY: all grade synth synth-core synth-top counts design-files sdc-check place-core place-top \
@@ -38,6 +38,12 @@ synth-top: $(TOP_NETLIST)
 $(CORE_NETLIST): $(call content,$(GRADE) $(CORE_RTL) $(SYNTH_SCRIPT) constraints/rme_core.func.sdc $(COMMON_SDC))
 	$(call synthesize,rme_core)
 	python3 flow/cell_counts.py --max-slvt 32 $@
+
+# The top is synthesized on the routed core's slow view, so the core is routed
+# first: with the view read only where it existed, a clean build synthesized
+# the top around a black box and the next build again on the view.
+$(CORE_VIEW): place-core
+	$(MAKE) -f $(PNR_MAKE) route-core
 
 $(TOP_NETLIST): $(call content,$(GRADE) $(TOP_RTL) $(CORE_VIEW) $(SYNTH_SCRIPT) constraints/rme_top.func.sdc \
                  constraints/rme_top.ports.sdc $(COMMON_SDC))
