@@ -242,3 +242,13 @@ file.
      - 132 (router)
      - n/a
      - ``r21_top_grid_bumps.rst``
+   * - R22
+     - core
+     - whole sign-off run from a clean build on a new machine: SIGNOFF PASS, R18's figures
+     - +5.2 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - n/a
+     - 0 (deck)
+     - 13,326
+     - ``r22_core_signoff.rst``
