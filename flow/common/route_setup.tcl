@@ -253,6 +253,11 @@ proc eco_round {setup_margin hold_margin} {
   check_placement -verbose -report_file_name [file join $::report_dir ${::stage}_placement_faults.txt]
 
   extract_parasitics -for_timing
+  # a level may end the round with faster flavours on the paths that the
+  # routed wires left short of the setup margin (eco_setup_flavours)
+  if {[info exists ::eco_setup_flavours] && $::eco_setup_flavours && [sta::worst_slack -max] < $setup_margin} {
+    setup_vt_swap $setup_margin $hold_margin
+  }
   report_summary repaired
   return 1
 }
@@ -273,7 +278,8 @@ proc hold_vt_swap {hold_margin setup_floor} {
   for {set pass 0} {$pass < 100} {incr pass} {
     set changed 0
     foreach end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max $hold_margin] {
-      set endpoint [get_full_name [get_property $end endpoint]]
+      set endpoint_object [get_property $end endpoint]
+      set endpoint [get_full_name $endpoint_object]
       if {[dict exists $given_up $endpoint]} {
         continue
       }
@@ -299,7 +305,7 @@ proc hold_vt_swap {hold_margin setup_floor} {
         }
         $inst swapMaster $new
         set setup [get_property [get_pins [get_full_name $pin]] slack_max]
-        set gained [get_property [get_pins $endpoint] slack_min]
+        set gained [get_property $endpoint_object slack_min]
         $inst swapMaster $old
         if {$setup >= $setup_floor && $gained > $best_hold} {
           set best_hold $gained
@@ -323,6 +329,75 @@ proc hold_vt_swap {hold_margin setup_floor} {
     }
   }
   puts [format "ECO: %d flavour changes for hold, worst hold %.1f ps" $swaps [sta::worst_slack -min]]
+}
+
+# Setup by threshold flavour, on the extracted wires at the end of a round.
+# The setup repair works on estimates for the wires it changes, and the
+# routed wires left the top's load_valid to u_load_path.in_ready at +2.2 ps
+# against a margin of 15 after the last round. On each path short of the
+# setup margin one cell takes the next faster flavour of the same footprint
+# (RVT to LVT, LVT to SLVT), with the same pins, so no wire changes: of the
+# cells whose change leaves at least hold_floor ps of hold slack at their
+# output, the one that gains the most setup. The SLVT share stays under
+# its limit, which the own checks measure.
+proc setup_vt_swap {setup_margin hold_floor} {
+  set block [ord::get_db_block]
+  set given_up {}
+  set swaps 0
+  for {set pass 0} {$pass < 200} {incr pass} {
+    set changed 0
+    foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+      set endpoint_object [get_property $end endpoint]
+      set endpoint [get_full_name $endpoint_object]
+      if {[dict exists $given_up $endpoint]} {
+        continue
+      }
+      set setup [get_property $end slack]
+      set best ""
+      set best_setup $setup
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        set old [$inst getMaster]
+        if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [$old getName] -> stem flavour]} {
+          continue
+        }
+        set new [[ord::get_db] findMaster ${stem}[expr {$flavour eq "R" ? "L" : "SL"}]]
+        if {$new eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $new
+        set hold [get_property $pin slack_min]
+        set gained [get_property $endpoint_object slack_max]
+        $inst swapMaster $old
+        if {$hold >= $hold_floor && $gained > $best_setup} {
+          set best_setup $gained
+          set best [list $inst $new $hold]
+        }
+      }
+      if {$best eq ""} {
+        dict set given_up $endpoint 1
+        puts [format "ECO: setup at %s stays %.1f ps: no cell on its path can speed up" $endpoint $setup]
+        continue
+      }
+      lassign $best inst new hold
+      puts [format "ECO: setup flavour %s %s -> %s: setup at %s %.1f -> %.1f ps, hold at the cell %.1f ps" \
+        [$inst getName] [[$inst getMaster] getName] [$new getName] $endpoint $setup $best_setup $hold]
+      $inst swapMaster $new
+      incr swaps
+      set changed 1
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts [format "ECO: %d flavour changes for setup, worst setup %.1f ps" $swaps [sta::worst_slack -max]]
 }
 
 proc report_summary {name} {

@@ -105,6 +105,9 @@ set eco_port_buffers 1
 # take setup down to this (ps): 4 ps above the 6 ps by which sign-off read
 # the worst setup below the flow
 set eco_hold_swap_floor 10
+# Each round ends with faster flavours on the paths that its routed wires
+# left short of the setup margin (the last round had left +2.2 ps)
+set eco_setup_flavours 1
 
 # The cores' own clock trunk (flow/top/core_clock.tcl): from the port on the
 # west edge along the channel between the rows for the south cores, and up
