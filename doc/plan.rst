@@ -280,6 +280,15 @@ the data-net slews with OpenROAD's extraction and timer, as the sign-off
 command does, and gives every net with a pin within 5% of the 70 ps limit a
 buffer halfway to its far loads (run R18).
 
+The repairs inside each ECO round work on estimated wires for the nets they
+change. Where a hold buffer cannot fit beside a path's setup slack, or where
+the routed wires leave a path short of the setup margin, a cell on the path
+changes threshold flavour instead (RVT, LVT and SLVT cells share their
+footprint and pins, so no wire moves): slower for hold while 10 ps of setup
+stays at its output, faster for setup while the hold margin stays. At the
+top this took the last path from +2.3 ps to +15.0 ps of flow setup at SS,
+with 237 cells changed in the first round (run R23).
+
 The top's logic and its three SRAMs occupy the northwest block above
 ``u_core2`` and the west part of ``u_core3``. The ray and model-load inputs
 enter on the west edge beside the ray queue, APB enters on the north edge,
