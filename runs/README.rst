@@ -252,3 +252,23 @@ file.
      - 0 (deck)
      - 13,326
      - ``r22_core_signoff.rst``
+   * - R23
+     - top
+     - ECO rounds with threshold flavours; wide clock trunk trials (not kept)
+     - +15.0
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 132 (router)
+     - n/a
+     - ``r23_top_eco_flavours.rst``
+   * - R24
+     - top
+     - whole sign-off run on the grid for the bump array: 28 passed, drc open (tool row)
+     - +6.8 (sign-off)
+     - 0
+     - +2.9 (sign-off, SS)
+     - n/a
+     - 0 (router check); M4.W.3 only (deck)
+     - 6,342
+     - ``r24_top_signoff.rst``
