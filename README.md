@@ -15,19 +15,21 @@ and 55 SRAMs.
 
 **Status: the core is signed off; the top is not.** On the layouts of this
 commit the core passes all 28 checks of the sign-off command (SIGNOFF PASS,
-run R18). The top's whole run R19 passes 27 checks, with setup +10.5 ps and
-hold +4.7 ps at every mode and corner, no slew over 70 ps, no router marker
-and LVS clean. Two checks are open. The IR drop fails: 1.92% on VDD and
-2.07% on VSS against the top's 1.7% when each rail is fed over its whole M9
-straps (R19), and 5.30% and 5.61% when it is fed from the bump array that
-the plan names (R20), which is how the configuration of this commit judges
-it. drc finds one rule beyond a stock block's, M4.W.3, on the via pads onto
-the memories inside the cores, which the command's deck sees without their
-pins: it stays open as a `tool:` row, and the own check that stands in for
-it passes. Of the own checks, the top's clock slew (49.6 ps at SS), the
-clock trunk layers at both levels, flat timing (-7.1 ps at SS) and the IR
-drop summed over the levels fail; `signoff/pending` lists every open item
-with its figure. RTL freeze: the core's outline is
+run R22, which repeats R18 from a clean build). The top's power grid was
+rebuilt for the bump array that the plan names (run R21): its IR drop now
+reads 1.21% on VDD and 1.42% on VSS against the top's 1.7%, fed from the
+bumps, and 1.73% and 1.89% summed with the core's against 2.5% (R24). The top's
+flow ends at setup +15.0 ps and hold +6.4 ps at SS (+6.1 ps at FF) after
+ECO rounds that change cells' threshold flavours where buffers can't serve
+(run R23). The top's whole run R24 passes 28 checks with setup +6.8 ps and
+hold +2.9 ps at every mode and corner, LVS clean and no sign-off router
+marker, and ends SIGNOFF OPEN on drc alone: M4.W.3 on the via pads onto the
+memories inside the cores, which the command's deck sees without their
+pins, stays open as a `tool:` row, and the own check that stands in for it
+passes.
+Of the own checks, the top's clock slew (49.5 ps at SS, 4 pins over 45 ps)
+and the clock trunk layers at both levels fail; `signoff/pending` lists
+every open item with its figure. RTL freeze: the core's outline is
 269.46 x 179.55 um (48,381 um2) at 62.0% placed utilization, and the top's
 L-shaped die is 584.01 x 603.99 um less a 233.604 x 211.41 um notch
 (303,350 um2; the command's die_area_um2 is the bounding box, 352,736 um2);
@@ -38,30 +40,30 @@ the RTL changes since freeze, each with its reason, are listed in
 
 "Flow" is the flow's own timer after routing and extraction, with the
 grade's derates; "sign-off" is `signoff run`. Runs are recorded in `runs/`.
-Every figure below comes from the layouts of commit `6a9435d`, which the
-later commits up to this one leave unchanged: R18 is the core's whole
-sign-off run, R19 the top's, R20 the top's IR check fed from the bump
-array, and "own check" is `make own-checks` on the files of R18 and R19.
+Every figure below comes from the layouts of commit `ddb326d`, which the
+later commits up to this one leave unchanged: R22 is the core's whole
+sign-off run, R24 the top's, and "own check" is the own checks on the
+files of R22 and R24 (`checks/checks.mk`, target by target).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +5.2 ps at SS (flow +4.5 ps) | R18 |
-| clock, top | 740.7 ps | sign-off setup +10.5 ps, every mode and corner (flow +4.1 ps at SS) | R19 |
-| hold | at SS with aging, at FF without | sign-off core +5.8 ps, top +4.7 ps (FF), both modes | R18, R19 |
-| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R18, R19 |
-| SLVT share | at most 32% of cells | core 12.8%, top 10.9% | own check |
+| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +5.2 ps at SS (flow +4.5 ps) | R22 |
+| clock, top | 740.7 ps | sign-off setup +6.8 ps, every mode and corner (worst func SS, ray_data to the ray queue; flow +15.0 ps at SS) | R24 |
+| hold | at SS with aging, at FF without | sign-off core +5.8 ps; top +2.9 ps at SS, +6.1 ps at FF, both modes | R22, R24 |
+| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R22, R24 |
+| SLVT share | at most 32% of cells | core 12.8%, top 8.8% | own check |
 | core utilization | 62%, 3:2 outline | 62.0% placed in 269.46 x 179.55 um | R6 |
-| data slew | 70 ps | core 65.3 ps, top 65.0 ps (sign-off, SS) | R18, R19 |
-| clock-pin slew | 45 ps at every corner | core 42.1 ps at SS; top 49.6 ps at SS (6 pins over), 45.7 ps at TT (1) at a core trunk repeater (open) | own check |
-| skew | 60 ps in a core, 120 ps across levels | core 36.0 ps at SS; across levels 69.7 ps at SS, 42.7 at TT, 37.9 at FF over 62,261 registers | own check |
-| flat timing | no negative slack across the hierarchy | func SS setup -7.1 ps on pix_ready (budgets from the mean of all 62,261 registers; open); hold +15.1 ps; TT, FF and shift pass | own check |
+| data slew | 70 ps | core 65.3 ps, top 65.9 ps (sign-off, SS) | R22, R24 |
+| clock-pin slew | 45 ps at every corner | core 42.1 ps at SS; top 49.5 ps at SS (4 pins over), 45.3 ps at TT (1), 44.0 ps at FF, at the cores' trunk repeaters (open) | own check |
+| skew | 60 ps in a core, 120 ps across levels | core 36.0 ps at SS; across levels 60.7 ps at SS, 37.7 at TT, 38.8 at FF over 62,261 registers | own check |
+| flat timing | no negative slack across the hierarchy | passes at every mode and corner: func SS setup +6.6 ps, hold +6.1 ps; worst hold +5.8 ps at FF | own check |
 | scan and reset | every chain shifts; no control output unknown after reset | all 20 chains of the top and 4 of the core shift; four-state start passes | own check |
-| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.52% VDD, 0.47% VSS; top from the bump array 5.30% VDD, 5.61% VSS (open), over the whole M9 straps 1.92% and 2.07%; summed over the straps' figures VSS 2.53% (open) | R18, R20, R19 |
-| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in the top's SDC | R19 |
-| clock trunk layers | M5-M6 in a core, M6-M7 at the top | core: 10 segments on 3 gated trees' root nets (M3-M4, up to 2.9 um); top: 14 segments on 4 nets (open) | own check |
-| router violations | none | core 0; top 0 in sign-off's check; the router's own list keeps 132 markers between the pixel ports and the notch (DRT-9950) | R18, R19 |
-| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone, on the memories inside the cores (`tool:` row; the own stand-in check passes) | R18, R19 |
-| sign-off | SIGNOFF PASS at both levels | core: SIGNOFF PASS; top: SIGNOFF FAIL, 27 passed, ir failed, drc open | R18, R19 |
+| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.52% VDD, 0.47% VSS; top from the bump array 1.21% VDD, 1.42% VSS; summed 1.73% and 1.89% | R22, R24 |
+| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in the top's SDC | R24 |
+| clock trunk layers | M5-M6 in a core, M6-M7 at the top | core: 10 segments on 3 gated trees' root nets (M3-M4, up to 2.9 um); top: 104 segments on M4-M5, up to 10.9 um, north of the cores (open) | own check |
+| router violations | none | core 0; top 0 in sign-off's check (routing); the router's own list keeps 132 markers between the pixel ports and the notch (DRT-9950) | R22, R24 |
+| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,539 markers), on the memories inside the cores (`tool:` row; the own stand-in check passes) | R22, R24 |
+| sign-off | SIGNOFF PASS at both levels | core: SIGNOFF PASS; top: SIGNOFF OPEN, 28 passed, drc open (`tool:` row) | R22, R24 |
 
 ## The grade
 
