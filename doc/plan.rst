@@ -284,8 +284,9 @@ The repairs inside each ECO round work on estimated wires for the nets they
 change. Where a hold buffer cannot fit beside a path's setup slack, or where
 the routed wires leave a path short of the setup margin, a cell on the path
 changes threshold flavour instead (RVT, LVT and SLVT cells share their
-footprint and pins, so no wire moves): slower for hold while 10 ps of setup
-stays at its output, faster for setup while the hold margin stays. At the
+footprint and pins, so no wire moves): slower for hold while the level's
+floor of setup stays at its output (10 ps at the top), faster for setup
+while the hold margin stays. At the
 top this took the last path from +2.3 ps to +15.0 ps of flow setup at SS,
 with 237 cells changed in the first round (run R23).
 

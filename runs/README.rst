@@ -258,7 +258,7 @@ file.
      - +15.0
      - 0
      - +6.1 (FF)
-     - 0
+     - 5 tracks on 5 edges (global route, after repair)
      - 132 (router)
      - n/a
      - ``r23_top_eco_flavours.rst``
