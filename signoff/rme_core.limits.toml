@@ -31,3 +31,8 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_64x256 = 3.0, fakeregfile_64x64 = 1
 [[goal]]
 figure = "bench_sample_rate_pct"   # sustained workload, worst core, % of one sample per 768/L cycles
 min = 90
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 269.46 x 179.55 um, 3:2 at 62% utilization
+min = 48300
+max = 48400

@@ -79,3 +79,7 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.8 }
 [[goal]]
 figure = "bench_sample_rate_pct"   # sustained workload, worst core, % of one sample per 768/L cycles
 min = 90
+
+[[goal]]
+figure = "die_area_um2"            # bounding box of the frozen L-shaped outline, 584.01 x 603.99 um
+max = 352800
