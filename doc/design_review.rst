@@ -111,12 +111,12 @@ case; ``runs/`` and the README say whether it passes.
      - A ray with a zero direction, or a step that shifts to zero, never
        advances; no marker is sent and the engine hangs.
      - high
-     - A ray ends with its normal marker whenever its step is zero, after at
-       most one sample. Still open: a small negative direction shifts to a
-       step of -1, not 0, because the shift rounds toward minus infinity, so
-       such a ray marches up to 65,536 steps and holds back the pixels behind
-       it for that long, though it never hangs the engine.
-     - ``zero`` (passes; it includes two such rays near the grid's edge)
+     - A ray ends with its normal marker, after at most one sample, whenever
+       its step is under 128 units on every axis. The first fix ended only
+       zero steps, and a small negative direction, which the shift rounds to
+       -1, marched up to 65,536 positions while the pixels behind it waited.
+       With the minimum step the longest legal ray visits 512 positions.
+     - ``zero`` (short, zero and -1 steps beside the two longest legal rays)
    * - R2-2
      - After ``rst_n`` alone, rays and loads are accepted before the
        configuration has been restored, with default step and model.

@@ -115,12 +115,19 @@ A ray starts at ``p = (pos_x, pos_y, pos_z)``. The step is
 repeatedly:
 
 1. If the voxel ``p >> 11`` is occupied, a sample is taken at ``p``.
-2. If ``delta`` is (0, 0, 0), the ray ends.
+2. If every component of ``delta`` lies between -127 and 127, the ray ends.
 3. ``p + delta`` is formed without wrapping. If any component lies outside 0 to
    65535, the ray ends. Otherwise ``p`` takes the new value.
 
-A ray with a zero step therefore takes at most one sample and ends, so a bad
-descriptor costs one pixel and nothing else.
+A legal step is therefore at least 128 units (1/16 voxel, one cell of the
+finest hash level) on some axis. Along that axis the position moves by at
+least 128 in the same direction at every step, and the grid spans 65,536
+units, so the longest legal ray visits 65,536 / 128 = 512 positions (for
+example ``pos_x`` = 65535 with a step of -128 on x). A ray with a shorter
+step, including a zero step and a small negative direction that the shift
+rounds to -1, takes at most one sample and ends. No descriptor holds a slot
+for more than 512 positions, and a bad descriptor costs one pixel and nothing
+else.
 
 Occupancy word ``w`` (0 to 255), bit ``b`` (0 to 127) holds voxel
 ``x = b[4:0]``, ``y = {w[2:0], b[6:5]}``, ``z = w[7:3]``.

@@ -213,6 +213,11 @@ review or a failing test. Those made since, each with its reason:
   gate-level runs start from random state with the cores as RTL, and an
   assertion fired at time 0 in every run). This is simulation-only code; the
   core's netlist is unchanged byte for byte.
+- a step under 128 units on every axis ends the ray after its first
+  position, as a zero step did before (review case R2-1: a small negative
+  direction shifts to -1 and marched up to 65,536 positions, holding its
+  slot and the pixels behind it). This bounds every ray to 512 positions and
+  adds a few gates at the stepper's prefetch register; the outline stays.
 
 The eight hash banks and the occupancy bank form a row along the south edge,
 in facing pairs whose pins look into a shared channel that holds the crossbar

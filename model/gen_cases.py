@@ -319,7 +319,7 @@ def case_retire():
 
 def case_zero():
     rng = np.random.default_rng(1004)
-    shift = 8
+    shift = 7
     grid = rng.random((rm.GRID,) * 3) < 0.5
     model0 = random_model(rng, 40)
     model1 = random_model(rng, 40, -20, 40)
@@ -353,6 +353,10 @@ def case_zero():
     specials.append(("shifted", rm.Ray(start_in(True), (1, 0, 0), 0)))
     for x in (40, 300):
         specials.append(("negative", rm.Ray((x, 30000, 30000), (-200, 100, 0), 0)))
+    specials.append(("negative", rm.Ray(start_in(True), (-1, -1, -1), 0)))
+    specials.append(("negative", rm.Ray(start_in(True), (-16256, 16383, -1), 0)))
+    specials.append(("longest", rm.Ray((0xFFFF, 0x8000, 0x8000), (-16384, 0, 0), 0)))
+    specials.append(("longest", rm.Ray((0, 0x8000, 0x8000), (16384, 100, -100), 0)))
 
     rays = []
     kinds = []
@@ -369,17 +373,21 @@ def case_zero():
     counted = {"still": [0, 0], "shifted": [0, 0]}
     for kind, ray, result in zip(kinds, rays, results0):
         occupied = bool(grid[ray.pos[0] >> 11, ray.pos[1] >> 11, ray.pos[2] >> 11])
+        delta = rm.step_vector(ray.direction, shift)
         if kind in counted:
-            assert rm.step_vector(ray.direction, shift) == (0, 0, 0)
+            assert rm.short_step(delta)
             assert len(result.samples) == int(occupied) and result.dropped == 0
             if not occupied:
                 assert result.pixel_word >> 32 == ray.pixel and result.pixel_word & 0xFFFFFFFF == 0
             counted[kind][int(occupied)] += 1
         elif kind == "negative":
-            assert rm.step_vector(ray.direction, shift) == (-1, 0, 0)
-            assert len(result.samples) == (ray.pos[0] + 1) * int(occupied)
+            assert rm.short_step(delta) and min(delta) < 0
+            assert len(result.samples) <= 1
+        elif kind == "longest":
+            assert not rm.short_step(delta)
+            assert rm.march_trace(ray.pos, ray.direction, shift, field.grid)[2] == 0x10000 // rm.MIN_STEP
         else:
-            assert rm.step_vector(ray.direction, shift) != (0, 0, 0)
+            assert not rm.short_step(delta)
     assert all(n >= 3 for pair in counted.values() for n in pair), counted
     write_case("zero", shift, rays, field, outcomes)
     summary("zero", results0)

@@ -6,6 +6,7 @@ from dataclasses import dataclass
 import numpy as np
 
 GRID = 32
+MIN_STEP = 128
 LEVELS = 8
 FEATURES = 2 * LEVELS
 BANKS = 8
@@ -104,6 +105,11 @@ def step_vector(direction, shift):
     return tuple(to_signed(d, 16) >> shift for d in direction)
 
 
+def short_step(delta):
+    """A step under MIN_STEP on every axis ends the ray after its first position."""
+    return all(-MIN_STEP < d < MIN_STEP for d in delta)
+
+
 def march_trace(pos, direction, shift, grid, step_limit=1 << 20):
     """Sample positions of one ray as the march takes them (never stopped), the visit at
     which each is taken, and the number of visits."""
@@ -115,7 +121,7 @@ def march_trace(pos, direction, shift, grid, step_limit=1 << 20):
         if grid[x >> 11, y >> 11, z >> 11]:
             samples.append((x, y, z))
             visits.append(visit)
-        if delta == (0, 0, 0):
+        if short_step(delta):
             return samples, visits, visit + 1
         x, y, z = x + delta[0], y + delta[1], z + delta[2]
         if not (0 <= x <= 0xFFFF and 0 <= y <= 0xFFFF and 0 <= z <= 0xFFFF):

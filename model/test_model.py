@@ -136,7 +136,7 @@ def test_two_samples_by_hand():
     assert field.render([ray], 4, 1)[0].pixel_word == 7 << 32
 
 
-def test_zero_step_rule():
+def test_short_step_rule():
     field = empty_field([(3, 4, 5)])
     inside = (3 * 2048 + 9, 4 * 2048, 5 * 2048 + 2047)
     outside = (3 * 2048, 4 * 2048, 6 * 2048)
@@ -146,14 +146,18 @@ def test_zero_step_rule():
     assert rm.march(inside, (255, 1, 0), 8, field.grid) == [inside]
     assert rm.step_vector((-1, -256, -257), 8) == (-1, -1, -2)
     assert rm.step_vector((0x7FFF, -0x8000, 0), 15) == (0, -1, 0)
+    assert rm.march(inside, (-1, -256, -257), 8, field.grid) == [inside]
+    assert rm.march(inside, (127, -127, 0), 0, field.grid) == [inside]
+    assert len(rm.march(inside, (128, 0, 0), 0, field.grid)) == 16
+    assert rm.march_trace((0xFFFF, 0, 0), (-128, 127, 0), 0, field.grid)[2] == 512
     result = field.render([rm.Ray(outside, (0, 0, 0), 0xABCDEF)], 0, 0)[0]
     assert result.pixel_word == 0xABCDEF << 32 and result.composited == 0
 
 
 def test_march_bounds():
     field = empty_field([(31, 0, 0)])
-    samples = rm.march((0xFFFE, 0, 0), (1, 0, 0), 0, field.grid)
-    assert samples == [(0xFFFE, 0, 0), (0xFFFF, 0, 0)]
+    samples = rm.march((0xFF7F, 0, 0), (128, 0, 0), 0, field.grid)
+    assert samples == [(0xFF7F, 0, 0), (0xFFFF, 0, 0)]
     samples, visits, steps = rm.march_trace((0xF800, 3, 0), (0x0200, -2, 0), 0, field.grid)
     assert visits == [0, 1] and steps == 2
 

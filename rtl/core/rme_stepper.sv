@@ -104,7 +104,8 @@ module rme_stepper
   logic              active;
   logic [SLOT_W-1:0] active_slot;
   ray_state_t        active_state;
-  logic              active_zero;
+  logic              active_short;
+  logic [2:0]        prefetch_short;
   logic              active_stop;
   logic              active_clk;
   logic              load_ray;
@@ -392,10 +393,20 @@ module rme_stepper
     .gclk   (active_clk)
   );
 
+  // A step under 128 units on every axis ends the ray after its first position,
+  // so no ray takes more than 512 positions. A small negative direction shifts
+  // to -1, not 0, and would otherwise march the whole grid.
+  for (genvar a = 0; a < 3; a++) begin : g_short
+    logic [15:0] step;
+
+    assign step = prefetch_state.delta[a];
+    assign prefetch_short[a] = (step[15:7] == '0) || ((step[15:7] == '1) && (step[6:0] != '0));
+  end
+
   always_ff @(posedge active_clk) begin
     active_state <= prefetch_state;
     active_slot <= prefetch_slot;
-    active_zero <= (prefetch_state.delta == '0);
+    active_short <= &prefetch_short;
   end
 
   always_ff @(posedge clk) begin
@@ -416,7 +427,7 @@ module rme_stepper
     end
   end
 
-  // The ray ends after this position on a zero step, a stop, or a step off the grid.
+  // The ray ends after this position on a short step, a stop, or a step off the grid.
   for (genvar a = 0; a < 3; a++) begin : g_axis
     logic [15:0] step;
 
@@ -425,7 +436,7 @@ module rme_stepper
     assign gen_outside[a] = (gen_sum[a][17:16] != 2'b00);
   end
 
-  assign gen_last = active_zero || active_stop || (|gen_outside);
+  assign gen_last = active_short || active_stop || (|gen_outside);
 
   always_ff @(posedge clk) begin
     if (rst) begin
