@@ -21,7 +21,11 @@ PNR_STAGES := 1_floorplan 2_taps 3_pdn 4_scan_swap 5_place_global 6_scan_stitch 
 PNR_COMMON := $(PNR_ROOT)/flow/common/setup.tcl $(PNR_ROOT)/flow/common/macros.tcl
 ROUTE_STAGES := 9_cts 10_cts_repair 11_shift_hold 12_route_global 13_route_detail 14_fill 15_eco 16_eco_shift \
   17_eco_hold_ff 18_eco_slew
-ROUTE_COMMON := $(PNR_COMMON) $(PNR_ROOT)/flow/common/route_setup.tcl $(PNR_ROOT)/flow/common/trunk_check.tcl
+ROUTE_COMMON := $(PNR_COMMON) $(PNR_ROOT)/flow/common/route_setup.tcl $(PNR_ROOT)/flow/common/trunk_check.tcl \
+  $(PNR_ROOT)/tools/route_hooks.tcl
+# the router's own commands that the routing stages call
+PNR_ROUTE_HOOKS := $(PNR_ROOT)/tools/route_hooks.tcl
+export PNR_ROUTE_HOOKS
 # One thread count for every stage: results repeat only at a fixed count.
 PNR_THREADS ?= 8
 export PNR_THREADS
