@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] route_setup.tcl]
 open_previous
 routing_layers
+keep_trunk_layers
 
 # Capacity cuts by layer, from the congestion map: M1 is mostly cell pins,
 # and M2 and M3 carry the pin access under the crowded channels. At 0.15 on

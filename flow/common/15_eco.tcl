@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] route_setup.tcl]
 set_thread_count [env_or PNR_ROUTE_THREADS 8]
 open_previous
 routing_layers
+keep_trunk_layers
 
 # A level may ask for more rounds (eco_rounds in its config.tcl), each on the
 # wires of the one before; they end once nothing fails.

@@ -6,6 +6,7 @@ set_thread_count [env_or PNR_ROUTE_THREADS 8]
 set ::env(PNR_SDC) [file join $root_dir constraints $level.shift.sdc]
 open_previous
 routing_layers
+keep_trunk_layers
 
 # Setup is met by far at the shift clock. The functional data pins had their
 # hold repaired in the functional round, where setup bounds it, so here only

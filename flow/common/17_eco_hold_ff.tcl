@@ -11,6 +11,7 @@ set_thread_count [env_or PNR_ROUTE_THREADS 8]
 set ::grade_corner fast
 open_previous
 routing_layers
+keep_trunk_layers
 
 eco_round -1000 [env_or PNR_ECO_FF_HOLD_MARGIN 2]
 save_stage

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] route_setup.tcl]
 set_thread_count [env_or PNR_ROUTE_THREADS 8]
 open_previous
 routing_layers
+keep_trunk_layers
 
 proc survey {def tag} {
   set ::env(PNR_SURVEY_DEF) $def

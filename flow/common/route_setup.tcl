@@ -84,6 +84,27 @@ set clock_slew_limit [grade_value grade.sdc {set_max_transition -clock_path ([0-
 set trunk_layers [split [grade_value $level.layers.tcl {-clock (\S+)}] -]
 set signal_layers [split [grade_value $level.layers.tcl {-signal (\S+)}] -]
 
+# the router's own commands, where the make include names them
+if {[env_or PNR_ROUTE_HOOKS ""] ne ""} {
+  source $::env(PNR_ROUTE_HOOKS)
+}
+
+# The detailed router left short detours of the trunk nets on M3 and M4 at
+# the core's north edge and on M4 and M5 north of the top's cores, where the
+# trunk layers were crowded, so each routing stage keeps the trunk nets on
+# their layers except on the way into a pin.
+proc keep_trunk_layers {} {
+  set names [lmap net [trunk_nets] {$net getName}]
+  if {![llength [info procs keep_layers]]} {
+    puts "clock trunk nets: this router keeps no layer range by net"
+    return
+  }
+  if {[llength $names]} {
+    keep_layers [get_nets $names] [join $::trunk_layers -]
+  }
+  puts "clock trunk nets kept on [join $::trunk_layers -]: [llength $names]"
+}
+
 # estimates with the clock on its trunk
 proc estimate_placed {} {
   set_wire_rc -clock -layer [lindex $::trunk_layers 0]

@@ -197,14 +197,19 @@ set half [expr {([llength $pixel_ports] + 1) / 2}]
 set pitch 0.384
 set first_row [first_track M4 [expr {$notch_y + 4.0}]]
 set first_column [first_track M5 [expr {$notch_x + 4.0}]]
+# The router counts the notch as an obstruction, and as wide metal in the
+# spacing table of M4 and M5, so a pin that ends on a notch edge left it a
+# short and a spacing marker that no wire mends. The pixel pins end the wide
+# spacing of 72 nm short of the edges instead.
+set notch_pin_inset 0.072
 set index 0
 foreach name $pixel_ports {
   if {$index < $half} {
     place_pin -pin_name $name -layer M4 -pin_size {0.4 0.024} \
-      -location [list [expr {$notch_x - 0.2}] [expr {$first_row + $index * $pitch}]]
+      -location [list [expr {$notch_x - 0.2 - $notch_pin_inset}] [expr {$first_row + $index * $pitch}]]
   } else {
     place_pin -pin_name $name -layer M5 -pin_size {0.024 0.4} \
-      -location [list [expr {$first_column + ($index - $half) * $pitch}] [expr {$notch_y - 0.2}]]
+      -location [list [expr {$first_column + ($index - $half) * $pitch}] [expr {$notch_y - 0.2 - $notch_pin_inset}]]
   }
   incr index
 }

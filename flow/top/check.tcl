@@ -149,8 +149,9 @@ foreach bterm [$block getBTerms] {
     lassign $box layer x0 y0 x1 y1
     set west [expr {$x0 < $dx0 + 0.01}]
     set north [expr {$y1 > $dy1 - 0.01}]
-    set on_notch [expr {($x1 > $notch_x - 0.01 && $x1 < $notch_x + 0.01 && $y0 >= $notch_y - 0.01) ||
-                        ($y1 > $notch_y - 0.01 && $y1 < $notch_y + 0.01 && $x0 >= $notch_x - 0.01)}]
+    # pixel pins end up to 0.1 um short of a notch edge, clear of the router's notch obstruction
+    set on_notch [expr {($x1 > $notch_x - 0.1 && $x1 < $notch_x + 0.01 && $y0 >= $notch_y - 0.01) ||
+                        ($y1 > $notch_y - 0.1 && $y1 < $notch_y + 0.01 && $x0 >= $notch_x - 0.01)}]
     switch -glob -- $name {
       ray_* - load_* {
         if {!$west || $y0 < [lindex $queue_box 1] - 20 || $y1 > [lindex $queue_box 3] + 20} {

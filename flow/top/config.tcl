@@ -119,7 +119,12 @@ set core_clock_paths {
   u_core2 {{13.5 191.97} {13.5 385.0} {62.1 385.0}}
   u_core3 {{13.5 191.97} {13.5 385.0} {343.3 385.0}}
 }
-set core_clock_pitch 100.0
+# At 100 um the repeaters' inputs read up to 49.5 ps at SS (R24), in the
+# crowded corridors on both layers. The slew grows with the square of the
+# wire, and the fit of the extracted chains (about 2.8 x (0.00092 L^2 +
+# 0.079 L + 0.8) ps for L um from a BUFx12f) gives 33 ps at 75 um, which
+# leaves 12 ps to the limit.
+set core_clock_pitch 75.0
 set core_clock_buffer BUFx12f_ASAP7_75t_L
 set core_clock_delay BUFx4_ASAP7_75t_L
 set core_clock_head BUFx12_ASAP7_75t_L
@@ -129,6 +134,10 @@ set core_clock_head BUFx12_ASAP7_75t_L
 # beside its clock gate, and an SRAM whose nearest leaf buffer stands over
 # 25 um from its clock pin gets a second buffer beside the pin.
 set tree_slew_share 0.7
+# The tree's own long branches north of the cores read 47 ps at SS after 90
+# to 107 um between buffers (R24), so no branch is longer than the cores'
+# repeater pitch.
+set tree_buffer_distance $core_clock_pitch
 set gate_root_beside_gate 1
 set sram_sibling_reach 25.0
 set core_clock_offset [env_or PNR_CORE_CLOCK_OFFSET -20]
