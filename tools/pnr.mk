@@ -108,7 +108,48 @@ $(CORE_VIEWS)/rme_core_tt.lib: $(call content,$(CORE_VIEW_INPUTS))
 $(CORE_VIEWS)/rme_core_ff.lib: $(call content,$(CORE_VIEW_INPUTS))
 	PNR_CORNER=FF $(RUN_STAGE) rme_core $(CORE_VIEW_STAGE)
 
-.PHONY: place-core place-top route-core route-top gds-core gds-top check-floorplan-core check-floorplan-top
+# hand-off views of a level from its routed database: $(1) level, $(2) flow
+# folder, $(3) the abstract and timing models, written by this rule at the
+# top and those that the top is built on for the core
+HANDOFF_DIR := $(PNR_BUILD)/views
+HANDOFF_INPUTS = $(call content,$($(1)_ROUTED) $(PNR_ROOT)/flow/common/handoff.tcl $(ROUTE_COMMON) $(TOP_LEVEL_VIEWS_$(1)))
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1)_ss.spef: $$(call HANDOFF_INPUTS,$(1))
+	PNR_CORNER=SS $(RUN_STAGE) $(1) handoff
+$(HANDOFF_DIR)/$(1)/$(1)_tt.spef: $$(call HANDOFF_INPUTS,$(1))
+	PNR_CORNER=TT $(RUN_STAGE) $(1) handoff
+$(HANDOFF_DIR)/$(1)/$(1)_ff.spef: $$(call HANDOFF_INPUTS,$(1))
+	PNR_CORNER=FF $(RUN_STAGE) $(1) handoff
+$(HANDOFF_DIR)/$(1)/$(1).func.sdc: $$(call HANDOFF_INPUTS,$(1))
+	PNR_MODE=func $(RUN_STAGE) $(1) handoff
+$(HANDOFF_DIR)/$(1)/$(1).shift.sdc: $$(call HANDOFF_INPUTS,$(1))
+	PNR_MODE=shift $(RUN_STAGE) $(1) handoff
+$(HANDOFF_DIR)/$(1)/$(1).gds: $$($(1)_DIR)/final.gds
+	cp $$< $$@
+$(HANDOFF_DIR)/$(1)/$(1).v: $$($(1)_DIR)/final.v
+	cp $$< $$@
+views-$(2): $(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef) \
+  $(HANDOFF_DIR)/$(1)/$(1).func.sdc $(HANDOFF_DIR)/$(1)/$(1).shift.sdc \
+  $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).v $(3)
+endef
+
+# the core's hand-off abstract and models are the top's own inputs, copied
+$(HANDOFF_DIR)/rme_core/%: $(CORE_VIEWS)/% $(HANDOFF_DIR)/rme_core/rme_core_ss.spef
+	cp $< $@
+$(eval $(call handoff_level,rme_core,core,$(addprefix $(HANDOFF_DIR)/rme_core/,rme_core.lef rme_core_ss.lib \
+  rme_core_tt.lib rme_core_ff.lib)))
+
+# the top's are written by its corner sessions
+$(HANDOFF_DIR)/rme_top/rme_top_ss.lib $(HANDOFF_DIR)/rme_top/rme_top.lef: $(HANDOFF_DIR)/rme_top/rme_top_ss.spef ;
+$(HANDOFF_DIR)/rme_top/rme_top_tt.lib: $(HANDOFF_DIR)/rme_top/rme_top_tt.spef ;
+$(HANDOFF_DIR)/rme_top/rme_top_ff.lib: $(HANDOFF_DIR)/rme_top/rme_top_ff.spef ;
+TOP_LEVEL_VIEWS_rme_top := $(CORE_VIEWS)/rme_core.lef $(CORE_VIEWS)/rme_core_ss.lib $(CORE_VIEWS)/rme_core_tt.lib \
+  $(CORE_VIEWS)/rme_core_ff.lib
+$(eval $(call handoff_level,rme_top,top,$(addprefix $(HANDOFF_DIR)/rme_top/,rme_top.lef rme_top_ss.lib \
+  rme_top_tt.lib rme_top_ff.lib)))
+
+.PHONY: place-core place-top route-core route-top gds-core gds-top check-floorplan-core check-floorplan-top \
+  views-core views-top
 place-core: $(rme_core_DIR)/reports/placed_timing.txt $(rme_core_DIR)/rme_core_placed.png
 place-top: $(rme_top_DIR)/reports/placed_timing.txt $(rme_top_DIR)/rme_top_placed.png
 route-core: $(CORE_VIEWS)/rme_core_ss.lib $(CORE_VIEWS)/rme_core_tt.lib $(CORE_VIEWS)/rme_core_ff.lib

@@ -30,7 +30,7 @@ export PNR_BUILD=${PNR_BUILD:-$root/build}
 export PNR_THREADS=${PNR_THREADS:-8}
 logs=$PNR_BUILD/$level/pnr/logs
 mkdir -p "$logs"
-log=$logs/$stage${PNR_CORNER:+_$PNR_CORNER}.log
+log=$logs/$stage${PNR_CORNER:+_$PNR_CORNER}${PNR_MODE:+_$PNR_MODE}.log
 cd "$root"
 
 start=$(date +%s)
