@@ -19,7 +19,7 @@ CORE_VIEW := build/rme_core/views/rme_core_ss.lib
 COMMON_SDC := constraints/grade.sdc constraints/drive_load.sdc
 
 .PHONY: all grade synth synth-core synth-top counts design-files sdc-check place-core place-top \
-        route-core route-top gds-core gds-top floorplan-checks signoff-early check flow-ci ci signoff
+        route-core route-top gds-core gds-top views floorplan-checks signoff-early check flow-ci ci signoff
 
 all: synth
 
@@ -88,6 +88,11 @@ gds-core: route-core
 
 gds-top: route-top
 	$(MAKE) -f $(PNR_MAKE) gds-top
+
+# hand-off views of both levels in build/views: GDS, abstract, timing models
+# and parasitics at SS, TT and FF, netlist, and the constraints of each mode
+views: gds-core gds-top
+	$(MAKE) -f $(PNR_MAKE) views-core views-top
 
 floorplan-checks: place-core place-top
 	$(MAKE) -f $(PNR_MAKE) check-floorplan-core check-floorplan-top
