@@ -28,6 +28,8 @@ fi
 export PNR_LEVEL=$level PNR_STAGE=$stage
 export PNR_BUILD=${PNR_BUILD:-$root/build}
 export PNR_THREADS=${PNR_THREADS:-8}
+# the router's own commands that the routing stages call
+export PNR_ROUTE_HOOKS=${PNR_ROUTE_HOOKS:-$root/tools/route_hooks.tcl}
 logs=$PNR_BUILD/$level/pnr/logs
 mkdir -p "$logs"
 log=$logs/$stage${PNR_CORNER:+_$PNR_CORNER}${PNR_MODE:+_$PNR_MODE}.log
