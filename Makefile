@@ -131,9 +131,17 @@ BUMP_LEFS := build/rme_core/views/rme_core.lef $(FLOW_HOME)/platforms/asap7/lef/
 bump-sources: build/rme_top/pnr/final.def flow/top/bump_sources.py
 	python3 flow/top/bump_sources.py $< signoff/rme_top.bumps.toml --lef $(BUMP_LEFS)
 
-# Every level from a clean checkout to GDS, the sign-off command on each,
-# then the own checks; the first failure stops it.
+# Every level from a clean checkout to GDS, the sign-off command on both
+# levels side by side, then the own checks on their files. Each runs to its
+# end, and any failure fails the target.
+SIGNOFF_CORE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 8
 signoff: gds-core gds-top
-	signoff run signoff/rme_core.toml
-	signoff run signoff/rme_top.toml
-	$(MAKE) own-checks
+	@mkdir -p build/signoff
+	signoff run signoff/rme_core.toml -j $(SIGNOFF_CORE_JOBS) > build/signoff/rme_core.log 2>&1 & core=$$!; \
+	signoff run signoff/rme_top.toml -j $(SIGNOFF_TOP_JOBS) > build/signoff/rme_top.log 2>&1 & top=$$!; \
+	wait $$core; core_status=$$?; wait $$top; top_status=$$?; \
+	tail -3 build/signoff/rme_core.log build/signoff/rme_top.log; \
+	$(MAKE) own-checks; own_status=$$?; \
+	echo "sign-off: rme_core exit $$core_status, rme_top exit $$top_status, own checks exit $$own_status"; \
+	[ $$core_status -eq 0 ] && [ $$top_status -eq 0 ] && [ $$own_status -eq 0 ]

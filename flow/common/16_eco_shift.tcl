@@ -12,5 +12,5 @@ keep_trunk_layers
 # hold repaired in the functional round, where setup bounds it, so here only
 # the scan paths count.
 set_false_path -hold -to [get_pins -of_objects [all_registers] -filter "lib_pin_name == D"]
-eco_round -1000 [env_or PNR_ECO_HOLD_MARGIN 5]
+eco_round -1000 [env_or PNR_ECO_HOLD_MARGIN [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 5}]]
 save_stage

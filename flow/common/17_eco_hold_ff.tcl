@@ -13,5 +13,5 @@ open_previous
 routing_layers
 keep_trunk_layers
 
-eco_round -1000 [env_or PNR_ECO_FF_HOLD_MARGIN 2]
+eco_round -1000 [env_or PNR_ECO_FF_HOLD_MARGIN [expr {[info exists eco_ff_hold_margin] ? $eco_ff_hold_margin : 2}]]
 save_stage

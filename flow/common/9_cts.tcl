@@ -97,9 +97,6 @@ set tree_options {}
 if {[info exists tree_gate_latency] && !$tree_gate_latency} {
   lappend tree_options -no_insertion_delay
 }
-if {[info exists tree_buffer_distance]} {
-  lappend tree_options -distance_between_buffers $tree_buffer_distance
-}
 # The tree aims at a share of the clock slew limit (tree_slew_share, 0.8
 # unless the level's config.tcl sets it), for what routing adds.
 set slew_share [expr {[info exists tree_slew_share] ? $tree_slew_share : 0.8}]

@@ -41,3 +41,8 @@ set scan_domains {clk {0 1 2 3}}
 # clock pin gets a second buffer beside the pin (the stepper's state SRAM
 # read 45.5 ps at SS, 30.6 um from its leaf buffer, with one)
 set sram_sibling_reach 25.0
+
+# ECO hold margins at SS and FF: the flow's extraction read the core's hold
+# up to 3.5 ps above sign-off on the endpoints near the worst (R26)
+set eco_hold_margin 7
+set eco_ff_hold_margin 7

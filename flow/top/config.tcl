@@ -101,6 +101,13 @@ set eco_rounds 3
 set eco_setup_margin 15
 # ... which put back the buffers at input ports that their repairs took off
 set eco_port_buffers 1
+# The flow's extraction read the hold of the top's input paths up to 9.9 ps
+# above sign-off at SS and 2.6 ps at FF on the endpoints near the worst
+# (R26), so the rounds aim at 10 ps and 4 ps. At FF more would cost the same
+# ports setup at SS (see 17_eco_hold_ff.tcl). Setup's spread on these paths,
+# 5.3 to 9.4 ps, lies within the 15 ps above.
+set eco_hold_margin 10
+set eco_ff_hold_margin 4
 # Where hold buffers can't fit, a slower flavour of a cell on the path may
 # take setup down to this (ps): 4 ps above the 6 ps by which sign-off read
 # the worst setup below the flow
@@ -134,10 +141,6 @@ set core_clock_head BUFx12_ASAP7_75t_L
 # beside its clock gate, and an SRAM whose nearest leaf buffer stands over
 # 25 um from its clock pin gets a second buffer beside the pin.
 set tree_slew_share 0.7
-# The tree's own long branches north of the cores read 47 ps at SS after 90
-# to 107 um between buffers (R24), so no branch is longer than the cores'
-# repeater pitch.
-set tree_buffer_distance $core_clock_pitch
 set gate_root_beside_gate 1
 set sram_sibling_reach 25.0
 set core_clock_offset [env_or PNR_CORE_CLOCK_OFFSET -20]

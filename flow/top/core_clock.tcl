@@ -141,17 +141,25 @@ proc core_clock_build {taken root_net} {
     puts [format "%s: %.0f um from the clock port, %d repeaters" $core $travelled $count]
   }
 
-  # the earlier pins get delay cells ahead of them until all four meet
+  # The earlier pins get delay cells ahead of them until all four meet. The
+  # latest pin is chosen once and gets none: with the latest taken anew each
+  # round, two pins less than a cell apart took cells in turn, and the
+  # cores' pins came 130 ps late.
   estimate_placed
+  set arrivals {}
+  dict for {core entry} $last {
+    dict set arrivals $core [core_clock_arrival $core/clk]
+  }
+  set latest_core [lindex [lsort -real -stride 2 -index 1 -decreasing $arrivals] 0]
   for {set round 0} {$round < 12} {incr round} {
     set arrivals {}
     dict for {core entry} $last {
       dict set arrivals $core [core_clock_arrival $core/clk]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set latest [dict get $arrivals $latest_core]
     set moved 0
     dict for {core arrival} $arrivals {
-      if {$latest - $arrival < 8.0} {
+      if {$core eq $latest_core || $latest - $arrival < 8.0} {
         continue
       }
       lassign [dict get $last $core] iterm net count
