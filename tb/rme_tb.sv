@@ -217,6 +217,7 @@ module rme_tb;
   // rays accepted and not yet returned, by case index
   int queue_ray [0:QUEUE_DEPTH-1];
   logic [2:0] queue_expect [0:QUEUE_DEPTH-1];
+  longint queue_accept [0:QUEUE_DEPTH-1];
   longint queue_head = 0;
   longint queue_tail = 0;
 
@@ -225,6 +226,8 @@ module rme_tb;
   int ray_next = 0;
   logic [2:0] ray_expect = EXPECT_MODEL0;
   int ray_gap_pct = 0;
+  int ray_spacing = 0;
+  longint ray_accept_cycle = 0;
   int ray_current = 0;
   logic [2:0] ray_current_expect = EXPECT_MODEL0;
   int ray_order [0:MAX_RAYS-1];
@@ -254,6 +257,11 @@ module rme_tb;
   longint swap_model1 = 0;
   logic rst_n_last = 1'b0;
 
+  // pixel deadline of every ray accepted while it is set, counted from acceptance
+  int latency_limit = 0;
+  longint latency_worst = 0;
+  logic latency_missed = 1'b0;
+
   task automatic receive_pixel(input logic [63:0] word);
     int index;
     logic [2:0] selection;
@@ -266,6 +274,9 @@ module rme_tb;
     end
     index = queue_ray[queue_head % QUEUE_DEPTH];
     selection = queue_expect[queue_head % QUEUE_DEPTH];
+    if (cycle - queue_accept[queue_head % QUEUE_DEPTH] > latency_worst) begin
+      latency_worst = cycle - queue_accept[queue_head % QUEUE_DEPTH];
+    end
     queue_head = queue_head + 1;
     pixels_received = pixels_received + 1;
     pixels_since_reset = pixels_since_reset + 1;
@@ -384,7 +395,9 @@ module rme_tb;
     if (ray_valid && ray_ready_seen) begin
       queue_ray[queue_tail % QUEUE_DEPTH] = ray_current;
       queue_expect[queue_tail % QUEUE_DEPTH] = ray_current_expect;
+      queue_accept[queue_tail % QUEUE_DEPTH] = cycle;
       queue_tail = queue_tail + 1;
+      ray_accept_cycle = cycle;
       if (queue_tail - queue_head > QUEUE_DEPTH) begin
         finish_fail("scoreboard overflow");
       end
@@ -396,10 +409,16 @@ module rme_tb;
       last_progress = cycle;
     end
 
+    // Pixels leave in order, so only the oldest ray can miss its deadline first.
+    if (latency_limit > 0 && queue_head != queue_tail
+        && cycle - queue_accept[queue_head % QUEUE_DEPTH] > latency_limit) begin
+      latency_missed = 1'b1;
+    end
+
     // next ray
     if (!ray_valid || ray_ready_seen) begin
       ray_random = next_random(ray_random);
-      if (ray_todo > 0 && int'(ray_random % 100) >= ray_gap_pct) begin
+      if (ray_todo > 0 && int'(ray_random % 100) >= ray_gap_pct && cycle - ray_accept_cycle >= ray_spacing) begin
         ray_valid = 1'b1;
         ray_current = (order_n > 0) ? ray_order[ray_next] : ray_next;
         ray_data = case_rays[ray_current];
@@ -1426,6 +1445,161 @@ module rme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // zero: a short step ends the ray at its first position
+
+  localparam int SHORT_LATENCY = 512;
+  localparam int SHORT_SPACING = 16;
+  localparam int BATCH_MIN = 64;
+
+  function automatic logic short_ray(input logic [127:0] ray);
+    logic signed [15:0] delta;
+    for (int axis = 0; axis < 3; axis++) begin
+      delta = $signed(ray[48 + 16 * axis +: 16]) >>> case_step;
+      if (delta > 16'sd127 || delta < -16'sd127) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic negative_ray(input logic [127:0] ray);
+    for (int axis = 0; axis < 3; axis++) begin
+      if (ray[48 + 16 * axis + 15]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // word {z, y[4:2]}, bit {y[1:0], x} of the start voxel
+  function automatic logic start_occupied(input logic [127:0] ray);
+    logic [4:0] x;
+    logic [4:0] y;
+    logic [4:0] z;
+    x = ray[15:11];
+    y = ray[31:27];
+    z = ray[47:43];
+    return case_occ[{z, y[4:2]}][{y[1:0], x}];
+  endfunction
+
+  // rst_n clears every ray in flight, so that a run goes on after a ray that never ends
+  task automatic clear_engine();
+    stop_rays();
+    random_delay();
+    rst_n = 1'b0;
+    wait_pclk(6);
+    rst_n = 1'b1;
+    wait_config(1'b1);
+    check_registers();
+    while (ray_valid) begin
+      @(posedge clk);
+    end
+    wait_done();
+  endtask
+
+  // The rays of ray_order, each within limit cycles of its acceptance (0 for no
+  // limit) and all within total cycles. Gives the cycles from the start to the
+  // last pixel, or -1 after a miss.
+  task automatic bounded_stream(input int limit, input longint total, input string what, output longint taken);
+    longint start;
+    wait_done();
+    latency_missed = 1'b0;
+    latency_worst = 0;
+    latency_limit = limit;
+    start = cycle;
+    send_rays(0, order_n, EXPECT_MODEL0);
+    taken = -1;
+    while (ray_todo > 0 || ray_valid || queue_head != queue_tail) begin
+      @(posedge clk);
+      if (latency_missed || cycle - start > total) begin
+        latency_limit = 0;
+        report_error($sformatf("%s: %s after %0d cycles, %0d of %0d rays unanswered", what,
+                               latency_missed ? $sformatf("a pixel missed its limit of %0d cycles", limit)
+                                              : $sformatf("not done within %0d cycles", total),
+                               cycle - start, queue_tail - queue_head + ray_todo, order_n));
+        clear_engine();
+        return;
+      end
+    end
+    latency_limit = 0;
+    taken = last_pixel_cycle - start;
+    $display("cycle %0d: %s, %0d rays in %0d cycles, longest wait for a pixel %0d cycles", cycle, what,
+             order_n, taken, latency_worst);
+  endtask
+
+  // Every short-step ray alone returns its pixel within SHORT_LATENCY cycles, and
+  // rays behind a batch of tiny negative steps in occupied voxels are not held back.
+  task automatic short_step_bounds();
+    int ordinary [$];
+    int tiny [$];
+    longint alone;
+    longint behind;
+    longint allowance;
+    int batch;
+
+    for (int ray = 0; ray < case_n; ray++) begin
+      if (!short_ray(case_rays[ray])) begin
+        ordinary.push_back(ray);
+      end else if (negative_ray(case_rays[ray]) && start_occupied(case_rays[ray])) begin
+        tiny.push_back(ray);
+      end
+    end
+    if (tiny.size() == 0 || ordinary.size() == 0) begin
+      finish_fail($sformatf("case %s has %0d tiny negative and %0d ordinary rays", case_name, tiny.size(),
+                            ordinary.size()));
+    end
+    pix_mode = PIX_ALWAYS;
+
+    // each short ray alone, spaced so that no core has more than one to do
+    order_n = 0;
+    for (int ray = 0; ray < case_n; ray++) begin
+      if (short_ray(case_rays[ray])) begin
+        ray_order[order_n++] = ray;
+      end
+    end
+    ray_spacing = SHORT_SPACING;
+    bounded_stream(SHORT_LATENCY, 1000000, {case_name, " short rays spaced"}, alone);
+    ray_spacing = 0;
+
+    // the ordinary rays alone, then behind the batch
+    order_n = 0;
+    foreach (ordinary[i]) begin
+      ray_order[order_n++] = ordinary[i];
+    end
+    bounded_stream(0, STALL_LIMIT, {case_name, " ordinary rays"}, alone);
+    batch = (tiny.size() < BATCH_MIN) ? BATCH_MIN : tiny.size();
+    order_n = 0;
+    for (int i = 0; i < batch; i++) begin
+      ray_order[order_n++] = tiny[i % tiny.size()];
+    end
+    foreach (ordinary[i]) begin
+      ray_order[order_n++] = ordinary[i];
+    end
+
+    // Each batch ray takes one sample, which four cores composite in a quarter of
+    // SAMPLE_PERIOD each. Twice that and one march of the longest legal ray are allowed.
+    allowance = 2 * batch * SAMPLE_PERIOD / 4 + 512;
+    if (alone >= 0) begin
+      bounded_stream(0, alone + allowance, $sformatf("%s ordinary rays behind %0d tiny negative steps", case_name,
+                                                     batch), behind);
+    end
+    order_n = 0;
+    pix_mode = PIX_RANDOM;
+  endtask
+
+  task automatic test_zero();
+    test_stream("zero", 2);
+    short_step_bounds();
+    read_case("short", 1'b0);
+    set_run(1'b0);
+    load_all();
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+    short_step_bounds();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // first_cycle: transfers in the first cycle after each reset
 
   localparam int LEVEL0_BEATS = 32;
@@ -1554,7 +1728,7 @@ module rme_tb;
       "swap": test_swap();
       "loads_busy": test_loads_busy();
       "retire": test_stream("retire", 2);
-      "zero": test_stream("zero", 2);
+      "zero": test_zero();
       "first_cycle": test_first_cycle();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
