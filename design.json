@@ -97,6 +97,7 @@
       "+test=loads_busy",
       "+test=retire",
       "+test=zero",
+      "+test=slots",
       "+test=first_cycle"
     ]
   },

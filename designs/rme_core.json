@@ -86,6 +86,7 @@
       "+test=loads_busy",
       "+test=retire",
       "+test=zero",
+      "+test=slots",
       "+test=first_cycle"
     ]
   },

@@ -1600,6 +1600,34 @@ module rme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // slots: every core holds 64 rays, and those of the top slots end last
+
+  localparam int SLOT_GAP = 20000;
+
+  // The rays left in a core at the end hold at most 9 x 512 positions, so no
+  // pixel may wait SLOT_GAP cycles for the one before it.
+  task automatic test_slots();
+    longint start;
+    read_case("slots", 1'b0);
+    power_on();
+    load_all();
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+    pix_mode = PIX_ALWAYS;
+    start = cycle;
+    last_pixel_cycle = cycle;
+    send_rays(0, case_n, EXPECT_MODEL0);
+    while (ray_todo > 0 || ray_valid || queue_head != queue_tail) begin
+      @(posedge clk);
+      if (cycle - last_pixel_cycle > SLOT_GAP) begin
+        finish_fail($sformatf("no pixel for %0d cycles with %0d rays in flight", SLOT_GAP, queue_tail - queue_head));
+      end
+    end
+    $display("cycle %0d: %0d rays in %0d cycles", cycle, case_n, last_pixel_cycle - start);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // first_cycle: transfers in the first cycle after each reset
 
   localparam int LEVEL0_BEATS = 32;
@@ -1729,6 +1757,7 @@ module rme_tb;
       "loads_busy": test_loads_busy();
       "retire": test_stream("retire", 2);
       "zero": test_zero();
+      "slots": test_slots();
       "first_cycle": test_first_cycle();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase

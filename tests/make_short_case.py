@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes tests/cases/short: short-step rays in a wall of occupied voxels, and legal and ordinary rays behind them."""
+"""Writes tests/cases/short and tests/cases/slots, two ray sets on one field with a wall of occupied voxels."""
 import os
 import sys
 
@@ -14,6 +14,8 @@ SHIFT = 0
 WALL_X = rm.GRID - 1
 BATCH = 96
 ORDINARY = 48
+SLOTS = 64
+LONG_SLOTS = range(54, 63)
 
 
 def first_sample(result):
@@ -111,6 +113,21 @@ def main():
     assert any(rm.step_vector(ray.direction, SHIFT) == (-1, -1, -1) for ray in rays)
     gc.write_case("short", SHIFT, rays, field, outcomes)
     gc.summary("short", results0)
+
+    # Four rays for each slot of a core, in dispatch order: rays along x of 128
+    # positions, and of 512 positions for slots 54 to 62, which end last.
+    rays = []
+    for i in range(4 * SLOTS):
+        positions = 512 if i // 4 in LONG_SLOTS else 128
+        y, z = clear_of_block()
+        rays.append(rm.Ray((0, int(y), int(z)), ((0x10000 // positions) << SHIFT, 0, 0), gc.pixel_index(11, i),
+                           int(rng.integers(0, 256))))
+    outcomes = gc.render_case(field, rays, SHIFT)
+    for i, ray in enumerate(rays):
+        visits = rm.march_trace(ray.pos, ray.direction, SHIFT, field.grid)[2]
+        assert visits == (512 if i // 4 in LONG_SLOTS else 128)
+    gc.write_case("slots", SHIFT, rays, field, outcomes)
+    gc.summary("slots", outcomes[""][0])
 
 
 if __name__ == "__main__":
