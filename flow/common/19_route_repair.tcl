@@ -14,7 +14,7 @@ set lowest [[[ord::get_db_tech] findLayer [lindex $trunk_layers 0]] getRoutingLe
 set reach [expr {1 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 
 # trunk nets with wire or vias below the trunk layers farther than 1 um from
-# every pin of the net
+# every pin of the net, ports included
 proc trunk_dips {} {
   set nets {}
   foreach net [trunk_nets] {
@@ -26,6 +26,13 @@ proc trunk_dips {} {
     foreach iterm [$net getITerms] {
       lassign [$iterm getAvgXY] ok x y
       lappend pins [list $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
     }
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]

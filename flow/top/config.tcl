@@ -101,12 +101,15 @@ set eco_rounds 3
 set eco_setup_margin 15
 # ... which put back the buffers at input ports that their repairs took off
 set eco_port_buffers 1
-# The flow's extraction read the hold of the top's input paths up to 9.9 ps
-# above sign-off at SS and 2.6 ps at FF on the endpoints near the worst
-# (R26), so the rounds aim at 10 ps and 4 ps. At FF more would cost the same
-# ports setup at SS (see 17_eco_hold_ff.tcl). Setup's spread on these paths,
-# 5.3 to 9.4 ps, lies within the 15 ps above.
-set eco_hold_margin 10
+# The flow's extraction read the top's input paths up to 9.4 ps above
+# sign-off in setup and 9.9 ps in hold at SS, and 2.6 ps in hold at FF, on
+# the endpoints near the worst (R26). Setup and hold trade on these paths:
+# from one filled layout, hold margins of 5, 7.5 and 10 ps at SS ended at
+# setup +15.7, +11.9 and +8.0 ps (R27), so the rounds aim at 7.5 ps. That
+# leaves 2.5 ps of setup at the largest setup spread and covers the hold
+# spread of R24's worst endpoint (3.5 ps), not the largest. At FF more than
+# 4 ps would cost the same ports setup at SS (see 17_eco_hold_ff.tcl).
+set eco_hold_margin 7.5
 set eco_ff_hold_margin 4
 # Where hold buffers can't fit, a slower flavour of a cell on the path may
 # take setup down to this (ps): 4 ps above the 6 ps by which sign-off read
