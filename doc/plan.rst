@@ -219,6 +219,33 @@ review or a failing test. Those made since, each with its reason:
   slot and the pixels behind it). This bounds every ray to 512 positions and
   adds a few gates at the stepper's prefetch register; the outline stays.
 
+Size
+^^^^
+
+The mission's estimate of about 305,000 placed cells (70,000 a core, 25,000
+at the top) counted the logic alone. On the routed layouts of run R27 the
+levels hold these standard cells, with taps and fill counted apart:
+
+==================  ========  ========
+cells               core      top
+==================  ========  ========
+logic               52,470    11,521
+registers           13,787    7,538
+clock gates         144       34
+clock buffers       1,148     593
+hold buffers        11,836    4,748
+other buffers       15,763    18,899
+all                 95,148    43,333
+taps                6,294     17,918
+==================  ========  ========
+
+The block therefore places 4 x 95,148 + 43,333 = 423,925 standard cells,
+against 227,566 from synthesis (52,117 a core, 19,098 at the top). The
+growth is buffering: hold buffers at the SRAMs' inputs and on the port
+paths, and repeaters on the long wires of the crossbar and of the top's
+links, which alone hold 18,899 buffers at the top. L stays 48, the largest
+lane count accepted, and nothing was added or cut to move the count.
+
 The eight hash banks and the occupancy bank form a row along the south edge,
 in facing pairs whose pins look into a shared channel that holds the crossbar
 and the return registers. The stepper and its state SRAM sit at the west, the
@@ -271,12 +298,47 @@ mean less 20 ps (``flow/top/core_clock.tcl``). Built by the tool against the
 cores' latency, the top's registers spread from 283 to 644 ps; built without
 it, the cores' registers ran some 420 ps after the top's (run R10).
 
+The cores' trunk repeaters stand 75 um apart. The slew at a repeater's
+input grows with the square of the wire before it: at 100 um the
+extracted chains read 30 to 49.5 ps at SS (run R24), the worst in the
+crowded corridor north of the cores and up the west margin, and a fit of
+those chains from a BUFx12f (about 2.8 x (0.00092 L^2 + 0.079 L + 0.8) ps
+for L um) gives 33 ps at 75 um, 12 ps under the limit. The shorter pitch
+adds two repeaters on the longest chain. The delay cells that even out the
+four pins' arrival are measured against one latest pin chosen once, since a
+latest pin taken anew each round let two pins a cell apart take cells in
+turn (run R27).
+
+Every trunk net is kept on the trunk layers in each routing stage, but for
+its way into a pin (the router's per-net layer range, ``tools/``). Without
+it the detailed router took short detours on M3 and M4 at the core's north
+edge and on M4 and M5 north of the top's cores, where the trunk layers were
+crowded: 10 and 104 segments on the layouts of R22 and R24. A last routing
+stage reroutes any trunk net that the ECO rounds left below its layers,
+and any net at a router marker (run R27).
+
 A port's budget counts from the mean register arrival, so each port path
 bears the gap between late and early derates over the whole latency, about
 105 ps at SS, on its setup and its hold side. Port paths are therefore kept
 short: the load path's handshake registers are fenced beside ``load_valid``
-and ``load_ready``, and a last ECO round at FF adds hold cells only up to
-2 ps of margin, since more took the ray inputs past their setup budget.
+and ``load_ready``, and the last ECO round at FF aims at only 4 ps of hold,
+since 5 ps took the ray inputs past their setup budget.
+
+The ECO rounds judge a layout on the router's own extraction, which has no
+coupling capacitance and reads the top's clock latency 13 to 16 ps short.
+Compared with the sign-off command on the worst endpoints (run R26), the
+flow read the top's port paths 5.3 to 9.4 ps optimistic in setup and up to
+9.9 ps in hold at SS, and the core's within 3.5 ps. The rounds' margins
+follow: setup 15 ps at the top and 5 ps in the core, hold 7 ps in the core
+at SS and FF, and at the top 7.5 ps at SS and 4 ps at FF. The top's port
+paths cannot hold the worst spreads of setup and hold at once: hold
+margins of 5, 7.5 and 10 ps ended at setup +15.7, +11.9 and +8.0 ps
+(run R27). At 7.5 ps, 2.5 ps of setup stay at the largest setup spread,
+and the hold spread of R24's worst endpoint (3.5 ps) is covered, but not
+the largest (9.9 ps).
+Timing the rounds on OpenROAD's extraction, which equals sign-off's, would
+take the spread away; it costs about four minutes a round at the top and
+is not done yet.
 
 The router's own timer reads far lower slews than OpenROAD's on nets with a
 long branch (14.1 ps against 70.66 ps at one clock gate's scan enable, run
@@ -299,7 +361,11 @@ The top's logic and its three SRAMs occupy the northwest block above
 ``u_core2`` and the west part of ``u_core3``. The ray and model-load inputs
 enter on the west edge beside the ray queue, APB enters on the north edge,
 and the reorder buffer sits at the notch's inner corner with the pixel pins
-on both notch edges beside it. The top routes on M1 to M7 (signal wires on
+on both notch edges beside it. The router counts the notch as an
+obstruction, and as wide metal in the spacing table of M4 and M5, so a
+pixel pin that ended on a notch edge left it a short and a spacing marker
+that no wire could mend (132 markers on R24's layout). The pixel pins
+therefore end 72 nm, the wide spacing, short of the notch's edges. The top routes on M1 to M7 (signal wires on
 M2 to M7, as in the core) and its clock trunk runs on M6 and M7; its ``clk``
 port is on M6 at the west edge.
 
