@@ -1,7 +1,12 @@
-# Abstract and timing views of the routed core for the top, one corner a
-# session, on extracted wires
+# Abstract and timing views of the core for the top, one corner a session,
+# from the routed core on extracted wires or from the placed core on estimates
 
-source [file join [file dirname [info script]] .. common route_setup.tcl]
+set view_source [expr {[info exists ::env(PNR_VIEW_SOURCE)] ? $::env(PNR_VIEW_SOURCE) : "routed"}]
+if {$view_source ni {routed placed}} {
+  error "PNR_VIEW_SOURCE is '$view_source', not routed or placed"
+}
+set view_setup [expr {$view_source eq "routed" ? "route_setup.tcl" : "setup.tcl"}]
+source [file join [file dirname [info script]] .. common $view_setup]
 set view_dir [file join $build_dir $level views]
 file mkdir $view_dir
 
@@ -14,8 +19,13 @@ set ::grade_corner [dict get {SS slow TT typical FF fast} $corner_tag]
 set ::env(VIEWS_WITHOUT_DRIVERS) 1
 read_constraints
 
-set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
-extract_parasitics -for_timing
+if {$view_source eq "routed"} {
+  set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
+  extract_parasitics -for_timing
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set corner_name [string tolower $corner_tag]
 write_timing_model -library_name ${level}_$corner_name [file join $view_dir ${level}_$corner_name.lib]
