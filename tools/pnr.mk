@@ -92,18 +92,17 @@ $(eval $(call pnr_level,rme_top,top,$(TOP_NETLIST) $(CORE_VIEWS)/rme_core.lef $(
 
 # one corner a session, so that no view takes another corner's delays
 ifeq ($(CORE_VIEW_SOURCE),placed)
-CORE_VIEW_INPUTS := $(rme_core_FINAL) $(PNR_ROOT)/flow/core/9_views.tcl
-CORE_VIEW_STAGE := 9_views
+CORE_VIEW_INPUTS := $(rme_core_FINAL) $(PNR_ROOT)/flow/core/views.tcl $(PNR_COMMON)
 else
 CORE_VIEW_INPUTS := $(rme_core_ROUTED) $(PNR_ROOT)/flow/core/views.tcl $(ROUTE_COMMON)
-CORE_VIEW_STAGE := views
 endif
+CORE_VIEW_RUN := PNR_VIEW_SOURCE=$(CORE_VIEW_SOURCE) $(RUN_STAGE) rme_core views
 $(CORE_VIEWS)/rme_core.lef $(CORE_VIEWS)/rme_core_ss.lib &: $(call content,$(CORE_VIEW_INPUTS))
-	PNR_CORNER=SS $(RUN_STAGE) rme_core $(CORE_VIEW_STAGE)
+	PNR_CORNER=SS $(CORE_VIEW_RUN)
 $(CORE_VIEWS)/rme_core_tt.lib: $(call content,$(CORE_VIEW_INPUTS))
-	PNR_CORNER=TT $(RUN_STAGE) rme_core $(CORE_VIEW_STAGE)
+	PNR_CORNER=TT $(CORE_VIEW_RUN)
 $(CORE_VIEWS)/rme_core_ff.lib: $(call content,$(CORE_VIEW_INPUTS))
-	PNR_CORNER=FF $(RUN_STAGE) rme_core $(CORE_VIEW_STAGE)
+	PNR_CORNER=FF $(CORE_VIEW_RUN)
 
 # hand-off views of a level from its routed database: $(1) level, $(2) flow
 # folder, $(3) the abstract and timing models, written by this rule at the
