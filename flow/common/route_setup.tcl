@@ -253,7 +253,7 @@ proc eco_round {setup_margin hold_margin} {
   if {$worst_hold < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     if {[sta::worst_slack -min] < $hold_margin} {
-      hold_vt_swap $hold_margin [expr {[info exists ::eco_hold_swap_floor] ? $::eco_hold_swap_floor : $setup_margin}]
+      vt_swap hold $hold_margin [expr {[info exists ::eco_hold_swap_floor] ? $::eco_hold_swap_floor : $setup_margin}]
     }
   }
 
@@ -277,105 +277,60 @@ proc eco_round {setup_margin hold_margin} {
   # a level may end the round with faster flavours on the paths that the
   # routed wires left short of the setup margin (eco_setup_flavours)
   if {[info exists ::eco_setup_flavours] && $::eco_setup_flavours && [sta::worst_slack -max] < $setup_margin} {
-    setup_vt_swap $setup_margin $hold_margin
+    vt_swap setup $setup_margin $hold_margin
   }
   report_summary repaired
   return 1
 }
 
-# Hold by threshold flavour. The hold repair adds buffers only, and leaves a
-# path whose setup slack is smaller than a buffer's delay (the top's
-# ray_valid to u_ray_queue.stored[3], -0.4 ps of hold against 18.4 ps of
-# setup at SS). On each such path one cell takes the next slower flavour of
-# the same footprint (SLVT to LVT, LVT to RVT), whose pins and outline are the
-# same, so no wire changes: of the cells whose change leaves at least
-# setup_floor ps of setup slack at their output (a level's
-# eco_hold_swap_floor, or the round's setup margin), the one that gains the
-# most hold. A path where no cell qualifies is left as it is.
-proc hold_vt_swap {hold_margin setup_floor} {
-  set block [ord::get_db_block]
-  set given_up {}
-  set swaps 0
-  for {set pass 0} {$pass < 100} {incr pass} {
-    set changed 0
-    foreach end [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max $hold_margin] {
-      set endpoint_object [get_property $end endpoint]
-      set endpoint [get_full_name $endpoint_object]
-      if {[dict exists $given_up $endpoint]} {
-        continue
-      }
-      set hold [get_property $end slack]
-      set best ""
-      set best_hold $hold
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
-          continue
-        }
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
-          continue
-        }
-        set old [$inst getMaster]
-        if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} [$old getName] -> stem flavour]} {
-          continue
-        }
-        set new [[ord::get_db] findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
-        if {$new eq "NULL"} {
-          continue
-        }
-        $inst swapMaster $new
-        set setup [get_property [get_pins [get_full_name $pin]] slack_max]
-        set gained [get_property $endpoint_object slack_min]
-        $inst swapMaster $old
-        if {$setup >= $setup_floor && $gained > $best_hold} {
-          set best_hold $gained
-          set best [list $inst $new $setup]
-        }
-      }
-      if {$best eq ""} {
-        dict set given_up $endpoint 1
-        puts [format "ECO: hold at %s stays %.1f ps: no cell on its path can slow down" $endpoint $hold]
-        continue
-      }
-      lassign $best inst new setup
-      puts [format "ECO: hold flavour %s %s -> %s: hold at %s %.1f -> %.1f ps, setup at the cell %.1f ps" \
-        [$inst getName] [[$inst getMaster] getName] [$new getName] $endpoint $hold $best_hold $setup]
-      $inst swapMaster $new
-      incr swaps
-      set changed 1
-    }
-    if {!$changed} {
-      break
-    }
+# Threshold flavours for hold or setup. The hold repair adds buffers only,
+# and leaves a path whose setup slack is smaller than a buffer's delay (the
+# top's ray_valid to u_ray_queue.stored[3], -0.4 ps of hold against 18.4 ps
+# of setup at SS). The setup repair works on estimates for the wires it
+# changes, and the routed wires left the top's load_valid to
+# u_load_path.in_ready at +2.2 ps against a margin of 15 after the last
+# round. On each path short of the margin one cell takes the next flavour of
+# the same footprint, slower for hold (SLVT to LVT, LVT to RVT) and faster
+# for setup (RVT to LVT, LVT to SLVT), whose pins and outline are the same,
+# so no wire changes. Of the cells whose change leaves at least floor ps of
+# the other check's slack at their output, the one that gains the most is
+# taken, and a path where no cell qualifies is left as it is. The SLVT share
+# stays under its limit, which the own checks measure.
+proc vt_swap {check margin floor} {
+  if {$check eq "hold"} {
+    set delay min
+    set other setup
+    set other_delay max
+    set next_flavour {SL L L R}
+    set change "slow down"
+    set path_count 20
+    set passes 100
+  } elseif {$check eq "setup"} {
+    set delay max
+    set other hold
+    set other_delay min
+    set next_flavour {R L L SL}
+    set change "speed up"
+    set path_count 50
+    set passes 200
+  } else {
+    error "vt_swap: check is '$check', not hold or setup"
   }
-  puts [format "ECO: %d flavour changes for hold, worst hold %.1f ps" $swaps [sta::worst_slack -min]]
-}
 
-# Setup by threshold flavour, on the extracted wires at the end of a round.
-# The setup repair works on estimates for the wires it changes, and the
-# routed wires left the top's load_valid to u_load_path.in_ready at +2.2 ps
-# against a margin of 15 after the last round. On each path short of the
-# setup margin one cell takes the next faster flavour of the same footprint
-# (RVT to LVT, LVT to SLVT), with the same pins, so no wire changes: of the
-# cells whose change leaves at least hold_floor ps of hold slack at their
-# output, the one that gains the most setup. The SLVT share stays under
-# its limit, which the own checks measure.
-proc setup_vt_swap {setup_margin hold_floor} {
   set block [ord::get_db_block]
   set given_up {}
   set swaps 0
-  for {set pass 0} {$pass < 200} {incr pass} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set changed 0
-    foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach end [find_timing_paths -path_delay $delay -group_path_count $path_count -endpoint_path_count 1 -slack_max $margin] {
       set endpoint_object [get_property $end endpoint]
       set endpoint [get_full_name $endpoint_object]
       if {[dict exists $given_up $endpoint]} {
         continue
       }
-      set setup [get_property $end slack]
+      set slack [get_property $end slack]
       set best ""
-      set best_setup $setup
+      set best_slack $slack
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" || [get_cells -quiet -of_objects $pin] eq ""} {
@@ -386,30 +341,30 @@ proc setup_vt_swap {setup_margin hold_floor} {
           continue
         }
         set old [$inst getMaster]
-        if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [$old getName] -> stem flavour]} {
+        if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [$old getName] -> stem flavour] || ![dict exists $next_flavour $flavour]} {
           continue
         }
-        set new [[ord::get_db] findMaster ${stem}[expr {$flavour eq "R" ? "L" : "SL"}]]
+        set new [[ord::get_db] findMaster ${stem}[dict get $next_flavour $flavour]]
         if {$new eq "NULL"} {
           continue
         }
         $inst swapMaster $new
-        set hold [get_property $pin slack_min]
-        set gained [get_property $endpoint_object slack_max]
+        set other_slack [get_property $pin slack_$other_delay]
+        set gained [get_property $endpoint_object slack_$delay]
         $inst swapMaster $old
-        if {$hold >= $hold_floor && $gained > $best_setup} {
-          set best_setup $gained
-          set best [list $inst $new $hold]
+        if {$other_slack >= $floor && $gained > $best_slack} {
+          set best_slack $gained
+          set best [list $inst $new $other_slack]
         }
       }
       if {$best eq ""} {
         dict set given_up $endpoint 1
-        puts [format "ECO: setup at %s stays %.1f ps: no cell on its path can speed up" $endpoint $setup]
+        puts [format "ECO: $check at %s stays %.1f ps: no cell on its path can $change" $endpoint $slack]
         continue
       }
-      lassign $best inst new hold
-      puts [format "ECO: setup flavour %s %s -> %s: setup at %s %.1f -> %.1f ps, hold at the cell %.1f ps" \
-        [$inst getName] [[$inst getMaster] getName] [$new getName] $endpoint $setup $best_setup $hold]
+      lassign $best inst new other_slack
+      puts [format "ECO: $check flavour %s %s -> %s: $check at %s %.1f -> %.1f ps, $other at the cell %.1f ps" \
+        [$inst getName] [[$inst getMaster] getName] [$new getName] $endpoint $slack $best_slack $other_slack]
       $inst swapMaster $new
       incr swaps
       set changed 1
@@ -418,7 +373,7 @@ proc setup_vt_swap {setup_margin hold_floor} {
       break
     }
   }
-  puts [format "ECO: %d flavour changes for setup, worst setup %.1f ps" $swaps [sta::worst_slack -max]]
+  puts [format "ECO: %d flavour changes for $check, worst $check %.1f ps" $swaps [sta::worst_slack -$delay]]
 }
 
 proc report_summary {name} {
