@@ -46,7 +46,7 @@ $(CORE_VIEW): place-core
 	$(MAKE) -f $(PNR_MAKE) route-core
 
 $(TOP_NETLIST): $(call content,$(GRADE) $(TOP_RTL) $(CORE_VIEW) $(SYNTH_SCRIPT) constraints/rme_top.func.sdc \
-                 constraints/rme_top.ports.sdc $(COMMON_SDC))
+                 constraints/rme_top.ports.sdc constraints/rme_top.scan.tcl $(COMMON_SDC))
 	$(call synthesize,rme_top)
 	python3 flow/cell_counts.py --max-slvt 32 $@
 

@@ -45,10 +45,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set outside [port_clock clk $clk_period]
 set_input_delay {*}$outside -max 300 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
-# chain 19 is the top's pclk chain, the others run on clk
+# scan ports on the clock of their chain
+source [file join [file dirname [info script]] rme_top.scan.tcl]
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 19} {incr chain} {
+foreach chain [concat $core_scan_chains [dict get $scan_domains clk]] {
   lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
   lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -56,11 +57,17 @@ set_input_delay {*}$outside -max 300 $clk_scan_in
 set_input_delay {*}$outside -min 0 $clk_scan_in
 set_output_delay {*}$outside -max 300 $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
+set apb_scan_in {}
+set apb_scan_out {}
+foreach chain [dict get $scan_domains pclk] {
+  lappend apb_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend apb_scan_out [get_ports "scan_out\[$chain\]"]
+}
 set apb_scan_outside [port_clock pclk $pclk_period]
-set_input_delay {*}$apb_scan_outside -max 300 [get_ports {scan_in[19]}]
-set_input_delay {*}$apb_scan_outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$apb_scan_outside -max 300 [get_ports {scan_out[19]}]
-set_output_delay {*}$apb_scan_outside -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$apb_scan_outside -max 300 $apb_scan_in
+set_input_delay {*}$apb_scan_outside -min 0 $apb_scan_in
+set_output_delay {*}$apb_scan_outside -max 300 $apb_scan_out
+set_output_delay {*}$apb_scan_outside -min 0 $apb_scan_out
 # scan_in is held at 0 and scan_out is ignored in functional use; shift mode
 # times both.
 set_false_path -from [get_ports scan_in*]

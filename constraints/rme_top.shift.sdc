@@ -25,14 +25,19 @@ source [file join [file dirname [info script]] drive_load.sdc]
 # sign-off's shift timing). On clk, both resets meet the earlier pclk tree.
 set outside [port_clock clk $shift_period]
 set apb_outside [port_clock pclk $shift_period]
-# chain 19 is the top's pclk chain
-set apb_inputs [get_ports {paddr* psel penable pwrite pwdata* scan_in[19]}]
-set apb_outputs [get_ports {prdata* pready pslverr scan_out[19]}]
+set apb_inputs [get_ports {paddr* psel penable pwrite pwdata*}]
+set apb_outputs [get_ports {prdata* pready pslverr}]
 set clk_inputs [get_ports {rst_n presetn ray_valid ray_data* load_valid load_data* pix_ready scan_en test_mode}]
 set clk_outputs [get_ports {ray_ready load_ready pix_valid pix_data*}]
-for {set chain 0} {$chain < 19} {incr chain} {
+# scan ports on the clock of their chain
+source [file join [file dirname [info script]] rme_top.scan.tcl]
+foreach chain [concat $core_scan_chains [dict get $scan_domains clk]] {
   lappend clk_inputs [get_ports "scan_in\[$chain\]"]
   lappend clk_outputs [get_ports "scan_out\[$chain\]"]
+}
+foreach chain [dict get $scan_domains pclk] {
+  lappend apb_inputs [get_ports "scan_in\[$chain\]"]
+  lappend apb_outputs [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$outside -max 3000 $clk_inputs
 set_input_delay {*}$outside -min 0 $clk_inputs

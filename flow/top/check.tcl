@@ -194,7 +194,7 @@ proc reaches {net target} {
   }
   return 0
 }
-for {set chain 0} {$chain < 16} {incr chain} {
+foreach chain $core_scan_chains {
   set core "u_core[expr {$chain / 4}]"
   set k [expr {$chain % 4}]
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -74,7 +74,7 @@ set max_routing_layer M7
 
 # scan: chains 0 to 15 run through the cores, the top's own by clock
 set scan_chains 20
-set scan_domains {clk {16 17 18} pclk {19}}
+source [file join $root_dir constraints rme_top.scan.tcl]
 set scan_no_end {{_sync[./]stage\\?\[0\\?\]} {u_(rst|presetn)_p?clk[./]stage\\?\[0\\?\]}}
 
 set place_density 0.65
