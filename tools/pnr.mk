@@ -89,6 +89,8 @@ TOP_NETLIST ?= $(PNR_BUILD)/rme_top/synth/rme_top.synth.v
 $(eval $(call pnr_level,rme_core,core,$(CORE_NETLIST)))
 $(eval $(call pnr_level,rme_top,top,$(TOP_NETLIST) $(CORE_VIEWS)/rme_core.lef $(CORE_VIEWS)/rme_core_ss.lib,\
   $(CORE_VIEWS)/rme_core_tt.lib $(CORE_VIEWS)/rme_core_ff.lib,$(rme_core_DIR)/final.gds))
+# the top's own chains by clock, which the stitch reads with the settings
+$(rme_top_DIR)/6_scan_stitch.odb: $(call content,$(PNR_ROOT)/constraints/rme_top.scan.tcl)
 
 # one corner a session, so that no view takes another corner's delays
 ifeq ($(CORE_VIEW_SOURCE),placed)
