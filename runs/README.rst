@@ -272,3 +272,13 @@ file.
      - 0 (router check); M4.W.3 only (deck)
      - 6,342
      - ``r24_top_signoff.rst``
+   * - R25
+     - both
+     - route of both levels after the flow scripts were merged: final DEFs unchanged (same checksums)
+     - core +4.5, top +15.0
+     - 0
+     - core +6.2, top +6.1 (FF)
+     - n/a
+     - core 0, top 132 (router)
+     - n/a
+     - ``r25_script_merge.rst``
