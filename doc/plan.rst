@@ -303,8 +303,11 @@ input grows with the square of the wire before it: at 100 um the
 extracted chains read 30 to 49.5 ps at SS (run R24), the worst in the
 crowded corridor north of the cores and up the west margin, and a fit of
 those chains from a BUFx12f (about 2.8 x (0.00092 L^2 + 0.079 L + 0.8) ps
-for L um) gives 33 ps at 75 um, 12 ps under the limit. The shorter pitch
-adds two repeaters on the longest chain. The delay cells that even out the
+for L um) gives 33 ps at 75 um, 12 ps under the limit; the routed chains
+then read at most 38.7 ps (run R27). The shorter pitch adds two repeaters
+on the longest chain. The top's own register tree still has branches in
+the same corridors that read about 45.5 ps, over the 45 ps limit, which
+is open in ``signoff/pending``. The delay cells that even out the
 four pins' arrival are measured against one latest pin chosen once, since a
 latest pin taken anew each round let two pins a cell apart take cells in
 turn (run R27).

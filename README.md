@@ -96,6 +96,7 @@ synthesis, place-and-route, simulation and equivalence tools, which
 make ci          # the test command: what CI runs
 make route-core  # grade, synthesis and the core's flow to a routed database
 make gds-top     # the top to GDS (the core first)
+make views       # hand-off views of both levels in build/views
 make signoff     # every level to GDS, the sign-off command, the own checks
 ```
 
@@ -123,6 +124,7 @@ seen to fail on a bad input by `make own-checks-selftest`.
 - `doc/plan.rst`: the design plan, with its floorplan, clocking and budgets
 - `doc/interface.rst`: ports, registers, formats and behaviour, to verify from
 - `doc/design_review.rst`: faults found in the plan and the runs that cover them
+- `doc/integration.rst`: outline, pins, clocks, resets, supply and budgets for chip integration
 - `model/README.rst`: the reference model and its rate figures
 - `tb/README.rst`: the testbench runs
 - `runs/`: the run table and records
