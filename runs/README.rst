@@ -282,3 +282,23 @@ file.
      - core 0, top 132 (router)
      - n/a
      - ``r25_script_merge.rst``
+   * - R26
+     - both
+     - flow timer against sign-off on the worst 100 endpoints of R22 and R24 (timing only)
+     - top spread +5.3 to +9.4
+     - n/a
+     - top spread up to +9.9 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_flow_signoff_spread.rst``
+   * - R27
+     - both
+     - trunk layers by net, route repair stage, pixel pins off the notch, trunk repeaters at 75 um, ECO margin trials
+     - core +9.0, top +8.0 (hold margin 10 ps)
+     - 0
+     - core +8.7 (FF), top +4.8 (FF)
+     - n/a
+     - 0 (router, both)
+     - n/a
+     - ``r27_closure_classes.rst``
