@@ -100,7 +100,10 @@ stage that also read the clock tree's pins, against the clock limit less
 5%, and gave each such net the next larger buffer of the tree at its head
 (five nets) was not kept: the rerouted branches read worse, 46.3 ps at
 ``clkbuf_9_9_0_clk/A`` and 46.2 ps at ``clkbuf_3_0_0_clk/A``, since their
-wire and not their driver sets the slew.
+wire and not their driver sets the slew. A trial that gave the tree builder
+clock wires 1.4 times the resistance and capacitance of M6 built the same
+tree and ended with the same figures, so the tree builder takes its wire
+values from elsewhere.
 
 ECO margins
 -----------
