@@ -308,12 +308,12 @@ synchronized (up to 4 ``pclk`` cycles after the pin rises) completes with
 ``pix_valid`` is 0 during ``rst_n``. No port accepts a transfer while the
 logic behind it is in reset.
 
-==========  ==============================================================
-reset       minimum length
-==========  ==============================================================
-``rst_n``   4 ``pclk`` cycles (40 ns), while ``pclk`` and ``clk`` run
-``presetn`` 4 ``pclk`` cycles (40 ns), while ``pclk`` and ``clk`` run
-==========  ==============================================================
+===========  ==============================================================
+reset        minimum length
+===========  ==============================================================
+``rst_n``    4 ``pclk`` cycles (40 ns), while ``pclk`` and ``clk`` run
+``presetn``  4 ``pclk`` cycles (40 ns), while ``pclk`` and ``clk`` run
+===========  ==============================================================
 
 The length covers three synchronizer stages in the slower domain and the
 round trip in which the top sees all four cores enter reset. A reset may start

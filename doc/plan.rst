@@ -372,6 +372,47 @@ therefore end 72 nm, the wide spacing, short of the notch's edges. The top route
 M2 to M7, as in the core) and its clock trunk runs on M6 and M7; its ``clk``
 port is on M6 at the west edge.
 
+Known risks
+~~~~~~~~~~~
+
+Three parts of the block run close to the grade's derate and slew limits
+while the clock trunks take the upper layers: the crossbar return from the
+hash banks spread along the core's south edge, the 512-bit weight read fanned
+out to the MLP's lanes, and the top's links to the far cores around the
+notch. The structures that serve them are the return register at each bank
+pair, the weight word registered at the lanes, and the links' two pipeline
+stages with their fences and repeater rows. ``flow/common/risks.tcl`` reads
+each risk's paths on a routed level at SS with the grade: the worst setup
+slack, the worst data slew on those paths, and the tracks left on the trunk
+layers where they run. On the layouts of run R28:
+
+==================  ====================================  ==========  ==========
+risk                paths                                 setup (ps)  slew (ps)
+==================  ====================================  ==========  ==========
+crossbar return     bank SRAM to return register          +195.3      38.9
+crossbar return     return register to lanes              +129.4      50.8
+weight read         weight SRAM to lane registers         +339.3      17.9
+core links          into and out of the four cores' link  +39.5       64.8
+                    stages (worst: out of ``u_core0``'s)
+==================  ====================================  ==========  ==========
+
+====================================  =====  ===============  ===========
+region                                layer  tracks (routed)  free, least
+====================================  =====  ===============  ===========
+core, channel of banks 4 and 5        M5     383              133
+core, weight SRAMs to lanes           M6     832              387
+top, channel ``u_core2``/``u_core3``  M7     184              89
+top, west margin                      M7     423              312
+top, corridor north of the cores      M6     237              40
+====================================  =====  ===============  ===========
+
+Setup is the flow's timer, which reads the top's port paths a few ps high
+(run R26); these paths have far more margin than that. The tightest room is
+on M6 in the corridor north of the cores, beside ``u_core3``'s pin cluster,
+where two of the spots that the global router's report lists after repair
+lay (one more lay in the west margin; detailed routing left no marker), and
+on M5 in the crossbar channel between banks 4 and 5.
+
 Power
 ~~~~~
 

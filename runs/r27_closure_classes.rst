@@ -1,5 +1,5 @@
 R27: trunk layers, notch markers, the top's clock slew and ECO margins
-=====================================================================
+======================================================================
 
 Trials on the layouts of R22 (core) and R24 (top) and builds of commits
 ``b33c3b4`` to ``cdb9b3c`` with the short-step stepper, each stage at the
