@@ -223,7 +223,7 @@ Size
 ^^^^
 
 The mission's estimate of about 305,000 placed cells (70,000 a core, 25,000
-at the top) counted the logic alone. On the routed layouts of run R27 the
+at the top) counted the logic alone. On the routed layouts of run R28 the
 levels hold these standard cells, with taps and fill counted apart:
 
 ==================  ========  ========
@@ -234,16 +234,16 @@ registers           13,787    7,538
 clock gates         144       34
 clock buffers       1,148     593
 hold buffers        11,836    4,748
-other buffers       15,763    18,899
-all                 95,148    43,333
+other buffers       15,763    18,816
+all                 95,148    43,250
 taps                6,294     17,918
 ==================  ========  ========
 
-The block therefore places 4 x 95,148 + 43,333 = 423,925 standard cells,
+The block therefore places 4 x 95,148 + 43,250 = 423,842 standard cells,
 against 227,566 from synthesis (52,117 a core, 19,098 at the top). The
 growth is buffering: hold buffers at the SRAMs' inputs and on the port
 paths, and repeaters on the long wires of the crossbar and of the top's
-links, which alone hold 18,899 buffers at the top. L stays 48, the largest
+links, which alone hold 18,816 buffers at the top. L stays 48, the largest
 lane count accepted, and nothing was added or cut to move the count.
 
 The eight hash banks and the occupancy bank form a row along the south edge,
