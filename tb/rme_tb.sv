@@ -1450,16 +1450,24 @@ module rme_tb;
   localparam int SHORT_LATENCY = 512;
   localparam int SHORT_SPACING = 16;
   localparam int BATCH_MIN = 64;
+  localparam int CORES = 4;
 
-  function automatic logic short_ray(input logic [127:0] ray);
+  // axes with a step outside -127 to 127
+  function automatic int long_axes(input logic [127:0] ray);
     logic signed [15:0] delta;
+    int count;
+    count = 0;
     for (int axis = 0; axis < 3; axis++) begin
       delta = $signed(ray[48 + 16 * axis +: 16]) >>> case_step;
       if (delta > 16'sd127 || delta < -16'sd127) begin
-        return 1'b0;
+        count++;
       end
     end
-    return 1'b1;
+    return count;
+  endfunction
+
+  function automatic logic short_ray(input logic [127:0] ray);
+    return long_axes(ray) == 0;
   endfunction
 
   function automatic logic negative_ray(input logic [127:0] ray);
@@ -1550,11 +1558,15 @@ module rme_tb;
     end
     pix_mode = PIX_ALWAYS;
 
-    // each short ray alone, spaced so that no core has more than one to do
+    // Each short ray alone, spaced so that no core has more than one to do. A
+    // spaced ray meets every core with its credits back, so round robin dispatch
+    // gives four copies in a row to the four cores.
     order_n = 0;
     for (int ray = 0; ray < case_n; ray++) begin
       if (short_ray(case_rays[ray])) begin
-        ray_order[order_n++] = ray;
+        for (int copy = 0; copy < CORES; copy++) begin
+          ray_order[order_n++] = ray;
+        end
       end
     end
     ray_spacing = SHORT_SPACING;
@@ -1587,15 +1599,42 @@ module rme_tb;
     pix_mode = PIX_RANDOM;
   endtask
 
+  // Each ray with a single long axis four times in a row, spaced like the short
+  // rays, so that the short-step test of every core sees it. The legal rays of
+  // the short case take a second sample that changes their pixel, so a core that
+  // ends one after its first position gives a wrong pixel.
+  task automatic single_axis_on_every_core();
+    longint taken;
+    order_n = 0;
+    for (int ray = 0; ray < case_n; ray++) begin
+      if (long_axes(case_rays[ray]) == 1) begin
+        for (int copy = 0; copy < CORES; copy++) begin
+          ray_order[order_n++] = ray;
+        end
+      end
+    end
+    if (order_n == 0) begin
+      finish_fail($sformatf("case %s has no ray with a single long axis", case_name));
+    end
+    pix_mode = PIX_ALWAYS;
+    ray_spacing = SHORT_SPACING;
+    bounded_stream(0, STALL_LIMIT, {case_name, " single-axis rays on every core"}, taken);
+    ray_spacing = 0;
+    order_n = 0;
+    pix_mode = PIX_RANDOM;
+  endtask
+
   task automatic test_zero();
     test_stream("zero", 2);
     short_step_bounds();
+    single_axis_on_every_core();
     read_case("short", 1'b0);
     set_run(1'b0);
     load_all();
     configure(case_step, 1'b0);
     set_run(1'b1);
     short_step_bounds();
+    single_axis_on_every_core();
     check_counters();
   endtask
 
