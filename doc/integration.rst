@@ -484,12 +484,10 @@ drivers count once. They also leave out path exceptions with ``-through`` or
 Open sign-off items
 -------------------
 
-The core passes the sign-off command (R22), and the top ends SIGNOFF OPEN
-(R24). At the top the drc rule M4.W.3 stays open on the via pads onto the
-memories inside the cores, which the deck sees without their pins, as a
-``tool:`` row whose stand-in check passes. The project's own checks still
-fail on the top's clock-pin slew at the cores' trunk repeaters and on the
-clock trunk layers at both levels, and the router's own list keeps markers
-between the pixel ports and the notch. The status paragraph and the Targets
-table of the project's README give each item with its current figure and
-run.
+The status paragraph and the Targets table of the project's README name
+each open item with its current figure and run, and ``signoff/pending``
+lists them. Two of them concern an integrator. The deck's rule M4.W.3 is
+open at the top on the via pads onto the memories inside the cores, which
+the deck sees without the memories' pins, so a chip-level run of the same
+deck will show them too. The top's register tree has a few clock pins a
+little over the 45 ps limit at SS, in the corridor north of the cores.
