@@ -302,3 +302,13 @@ file.
      - 0 (router, both)
      - n/a
      - ``r27_closure_classes.rst``
+   * - R28
+     - both
+     - one make signoff from a clean checkout: core every design check passes (record failed on R22's figures); top under way
+     - core +1.6 (sign-off), top +11.9
+     - 0
+     - core +8.6 (sign-off, FF), top +6.0 (FF)
+     - n/a
+     - 0 (router, both); core 0 (deck)
+     - core 13,175
+     - ``r28_clean_signoff.rst``

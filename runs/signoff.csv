@@ -2,18 +2,18 @@ name,figure,value
 rme_core,bench_cycles,182241
 rme_core,bench_dropped_samples,1
 rme_core,bench_sample_rate_pct,97
-rme_core,cell_area_um2,13326.2
+rme_core,cell_area_um2,13174.8
 rme_core,core_area_um2,47897.8
 rme_core,die_area_um2,48381.5
 rme_core,excepted_endpoints,8
 rme_core,exceptions,6
-rme_core,hold_slack_ns,0.005813
+rme_core,hold_slack_ns,0.008638
 rme_core,period_ns,0.7407
-rme_core,power_mw,134.545
-rme_core,setup_slack_ns,0.005171
-rme_core,synth_cells,52269
+rme_core,power_mw,133.895
+rme_core,setup_slack_ns,0.001623
+rme_core,synth_cells,52117
 rme_core,timed_endpoints,59554
-rme_core,wire_length_um,565370
+rme_core,wire_length_um,547156
 rme_top,bench_cycles,182241
 rme_top,bench_dropped_samples,1
 rme_top,bench_sample_rate_pct,97

@@ -1,0 +1,82 @@
+R28: one make signoff from a clean checkout
+===========================================
+
+``make signoff`` in a fresh clone of commit ``ccdc431`` with an empty
+``build/``: synthesis, both levels to GDS, the sign-off command on both
+levels side by side (the core at four jobs, the top at eight), then the
+own checks. The clone stood outside the project's usual folder, so the
+command found no lock to compare (``lock`` N/A); the lock was compared in
+the project's own checkout (PASS). The tests of the bench changed after
+this commit (the top's mutant 0 is now caught, see below).
+
+The flow
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup SS
+     - hold SS
+     - hold FF
+     - router markers
+     - trunk dips after the ECO rounds
+   * - core
+     - +9.0
+     - +17.4
+     - +8.7
+     - 0
+     - 0
+   * - top
+     - +11.9
+     - +6.1
+     - +6.0
+     - 0
+     - 0
+
+The core's final DEF has the checksum of the build of ``cdb9b3c``
+(``830d24afea567f88a63015b2e24433f1``), made before the flow scripts were
+merged (R25), so the merge left this core unchanged as well. ``make views``
+on the same build wrote every hand-off view of both levels.
+
+The core
+--------
+
+::
+
+    PASS  size, structure, design, placement, equiv, grid, lvs, crossings,
+          rtl, electrical, parasitics, slack, corners, bench, coverage,
+          macros, routing, exceptions, constrained, clocks, sdc, power,
+          gatesim, ir, drc, mutants, goals
+    FAIL  record       16 of 17 items passed, 0 s
+          fail wire_length_um: 5.4716e+05, recorded as 5.6537e+05 (within 1.13e+04)
+    figures: synth_cells=52117 die_area_um2=48382 cell_area_um2=13175
+      wire_length_um=5.4716e+05 power_mw=133.89 setup_slack_ns=0.001623
+      hold_slack_ns=0.008638 timed_endpoints=59554
+    SIGNOFF FAIL rme_core (not signed off): 27 passed; failed: record
+
+Every check of the design passes. The record check compares the run's main
+figures with ``runs/signoff.csv``, which still held R22's: the new stepper
+and the flow's changes took the wire length 3.2% down. The table now holds
+this run's figures. The worst setup path at sign-off is an input port,
+``load_addr[3]`` to ``load_addr_q[3]``, at +1.6 ps (func SS), where the
+flow's worst was +9.0 ps on other paths; hold is +8.6 ps at FF. The static
+drop is 0.50% and the deck found no marker beyond 48,582 in the rules that
+stock blocks break too. Mutants: 27 of 30 and 17 of 20 caught.
+
+The top
+-------
+
+Written while the run goes on. So far:
+
+::
+
+    PASS  size, design, structure, equiv, rtl, bench, coverage, gatesim,
+          crossings, placement, lvs, grid
+    OPEN  mutants      1 of 2 items passed, 2097 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+The mutant row was on the pending list of this commit. The next commits
+send every ray with a single long step axis to each core, which catches
+mutant 0 (26 of 30, checked with ``signoff run --only
+lock,design,bench,coverage,mutants``).

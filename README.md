@@ -13,23 +13,22 @@ and 55 SRAMs.
 
 <img src="doc/img/rme_top_routed.png" width="360" alt="routed rme_top: four cores in a 2x2 cluster, the top's logic in the north-west block, the notch at the north-east">
 
-**Status: the core is signed off; the top is not.** On the layouts of this
-commit the core passes all 28 checks of the sign-off command (SIGNOFF PASS,
-run R22, which repeats R18 from a clean build). The top's power grid was
-rebuilt for the bump array that the plan names (run R21): its IR drop now
-reads 1.21% on VDD and 1.42% on VSS against the top's 1.7%, fed from the
-bumps, and 1.73% and 1.89% summed with the core's against 2.5% (R24). The top's
-flow ends at setup +15.0 ps and hold +6.4 ps at SS (+6.1 ps at FF) after
-ECO rounds that change cells' threshold flavours where buffers can't serve
-(run R23). The top's whole run R24 passes 28 checks with setup +6.8 ps and
-hold +2.9 ps at every mode and corner, LVS clean and no sign-off router
-marker, and ends SIGNOFF OPEN on drc alone: M4.W.3 on the via pads onto the
-memories inside the cores, which the command's deck sees without their
-pins, stays open as a `tool:` row, and the own check that stands in for it
-passes.
-Of the own checks, the top's clock slew (49.5 ps at SS, 4 pins over 45 ps)
-and the clock trunk layers at both levels fail; `signoff/pending` lists
-every open item with its figure. RTL freeze: the core's outline is
+**Status: not signed off.** One `make signoff` from a clean checkout of
+commit `ccdc431` (run R28) rebuilt both levels and ran the sign-off command
+on each. The core passes every check of its design (27) and fails only the
+record check, since the run table still held the figures of the earlier
+layouts (R22); the table now holds R28's. The top's run is still going at
+this commit: it has passed size, structure, design, equivalence, the bench,
+coverage, gate-level simulation, crossings, placement, LVS and the grid,
+and its mutant check stayed open on a mutant of the new stepper that the
+bench now catches (26 of 30). Since R24 the clock trunks stay on their
+layers at both levels, the router leaves no marker at either level (the
+pixel pins end 72 nm short of the notch's edges), the cores' trunk
+repeaters read at most 38.7 ps, and a ray whose step is under 128 units on
+every axis ends after its first position (review case R2-1). Open:
+`tool:` M4.W.3 at the top's drc (R24), and the top's register tree, whose
+slowest clock pins read about 45.7 ps at SS against 45 ps; `signoff/pending`
+lists each with its figure. RTL freeze: the core's outline is
 269.46 x 179.55 um (48,381 um2) at 62.0% placed utilization, and the top's
 L-shaped die is 584.01 x 603.99 um less a 233.604 x 211.41 um notch
 (303,350 um2; the command's die_area_um2 is the bounding box, 352,736 um2);
@@ -40,30 +39,32 @@ the RTL changes since freeze, each with its reason, are listed in
 
 "Flow" is the flow's own timer after routing and extraction, with the
 grade's derates; "sign-off" is `signoff run`. Runs are recorded in `runs/`.
-Every figure below comes from the layouts of commit `ddb326d`, which the
-later commits up to this one leave unchanged: R22 is the core's whole
-sign-off run, R24 the top's, and "own check" is the own checks on the
-files of R22 and R24 (`checks/checks.mk`, target by target).
+Figures marked R28 come from the layouts of commit `ccdc431`, which the
+later commits up to this one leave unchanged (they change the bench, the
+documents and the run table); figures marked R24 or R22 come from the
+earlier layouts of commit `ddb326d` and are not yet repeated on R28's.
+"Own check" is the own checks on the files of those runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +5.2 ps at SS (flow +4.5 ps) | R22 |
-| clock, top | 740.7 ps | sign-off setup +6.8 ps, every mode and corner (worst func SS, ray_data to the ray queue; flow +15.0 ps at SS) | R24 |
-| hold | at SS with aging, at FF without | sign-off core +5.8 ps; top +2.9 ps at SS, +6.1 ps at FF, both modes | R22, R24 |
-| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R22, R24 |
-| SLVT share | at most 32% of cells | core 12.8%, top 8.8% | own check |
+| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +1.6 ps at SS (input `load_addr[3]`; flow +9.0 ps) | R28 |
+| clock, top | 740.7 ps | flow setup +11.9 ps at SS; sign-off: +6.8 ps on R24's layout | R28, R24 |
+| hold | at SS with aging, at FF without | sign-off core +8.6 ps (FF); top flow +6.1 ps (SS), +6.0 ps (FF); top sign-off +2.9 ps on R24's layout | R28, R24 |
+| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R28 |
+| SLVT share | at most 32% of cells | core 12.8%, top 8.8% | own check, R22, R24 |
 | core utilization | 62%, 3:2 outline | 62.0% placed in 269.46 x 179.55 um | R6 |
-| data slew | 70 ps | core 65.3 ps, top 65.9 ps (sign-off, SS) | R22, R24 |
-| clock-pin slew | 45 ps at every corner | core 42.1 ps at SS; top 49.5 ps at SS (4 pins over), 45.3 ps at TT (1), 44.0 ps at FF, at the cores' trunk repeaters (open) | own check |
-| skew | 60 ps in a core, 120 ps across levels | core 36.0 ps at SS; across levels 60.7 ps at SS, 37.7 at TT, 38.8 at FF over 62,261 registers | own check |
-| flat timing | no negative slack across the hierarchy | passes at every mode and corner: func SS setup +6.6 ps, hold +6.1 ps; worst hold +5.8 ps at FF | own check |
-| scan and reset | every chain shifts; no control output unknown after reset | all 20 chains of the top and 4 of the core shift; four-state start passes | own check |
-| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.52% VDD, 0.47% VSS; top from the bump array 1.21% VDD, 1.42% VSS; summed 1.73% and 1.89% | R22, R24 |
-| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in the top's SDC | R24 |
-| clock trunk layers | M5-M6 in a core, M6-M7 at the top | core: 10 segments on 3 gated trees' root nets (M3-M4, up to 2.9 um); top: 104 segments on M4-M5, up to 10.9 um, north of the cores (open) | own check |
-| router violations | none | core 0; top 0 in sign-off's check (routing); the router's own list keeps 132 markers between the pixel ports and the notch (DRT-9950) | R22, R24 |
-| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,539 markers), on the memories inside the cores (`tool:` row; the own stand-in check passes) | R22, R24 |
-| sign-off | SIGNOFF PASS at both levels | core: SIGNOFF PASS; top: SIGNOFF OPEN, 28 passed, drc open (`tool:` row) | R22, R24 |
+| data slew | 70 ps | core: passes (sign-off electrical); top 65.9 ps on R24's layout | R28, R24 |
+| clock-pin slew | 45 ps at every corner | core 28.3 ps (sign-off's clock slew, SS); top: the cores' trunk chains 38.7 ps, the register tree 45.7 ps at SS (open) | R28, R27 |
+| skew | 60 ps in a core, 120 ps across levels | core 31.7 ps (sign-off); across levels 60.7 ps at SS on R24's layout | R28, R24 |
+| flat timing | no negative slack across the hierarchy | passes at every mode and corner on R24's layout | own check, R24 |
+| scan and reset | every chain shifts; no control output unknown after reset | all 20 chains of the top and 4 of the core shift; four-state start passes | own check, R22, R24 |
+| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.50%; top 1.21% VDD, 1.42% VSS on R24's layout | R28, R24 |
+| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in each level's SDC | R28, R24 |
+| clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R27, R28 |
+| router violations | none | core 0, top 0 (the flow's rule check) | R28 |
+| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes; drc M4.W.3 alone on R24's layout (`tool:` row) | R28, R24 |
+| sign-off | SIGNOFF PASS at both levels | core: every design check passes, record failed on R22's figures (SIGNOFF FAIL); top: run under way | R28 |
+| placed size | about 305,000 cells (estimate) | 423,842 standard cells: 95,148 a core, 43,250 at the top (plan, section Size) | R28 |
 
 ## The grade
 
