@@ -36,8 +36,12 @@ The flow
 
 The core's final DEF has the checksum of the build of ``cdb9b3c``
 (``830d24afea567f88a63015b2e24433f1``), made before the flow scripts were
-merged (R25), so the merge left this core unchanged as well. ``make views``
-on the same build wrote every hand-off view of both levels.
+merged (R25), so the merge left this core unchanged as well. A clean clone
+of commit ``6accd6b`` (the bench's new streams on top of this commit) ran
+the CI script beside this run and passed (2 passed, 0 failed, 50 minutes);
+its flow rebuilt both final DEFs with the same checksums (top
+``c1744a81267e9a7112dba2527cd33a31``). ``make views`` on this run's build
+wrote every hand-off view of both levels.
 
 The core
 --------
