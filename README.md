@@ -15,20 +15,20 @@ and 55 SRAMs.
 
 **Status: not signed off.** One `make signoff` from a clean checkout of
 commit `ccdc431` (run R28) rebuilt both levels and ran the sign-off command
-on each. The core passes every check of its design (27) and fails only the
-record check, since the run table still held the figures of the earlier
-layouts (R22); the table now holds R28's. The top's run is still going at
-this commit: it has passed size, structure, design, equivalence, the bench,
-coverage, gate-level simulation, crossings, placement, LVS and the grid,
-and its mutant check stayed open on a mutant of the new stepper that the
-bench now catches (26 of 30). Since R24 the clock trunks stay on their
-layers at both levels, the router leaves no marker at either level (the
-pixel pins end 72 nm short of the notch's edges), the cores' trunk
-repeaters read at most 38.7 ps, and a ray whose step is under 128 units on
-every axis ends after its first position (review case R2-1). Open:
-`tool:` M4.W.3 at the top's drc (R24), and the top's register tree, whose
-slowest clock pins read about 45.7 ps at SS against 45 ps; `signoff/pending`
-lists each with its figure. RTL freeze: the core's outline is
+on each. Every check of either design passes but three rows that stand on
+`signoff/pending`: the `tool:` row M4.W.3 at the top's drc, the top's
+mutant check (25 of 30; the bench at this commit catches the mutant, 26 of
+30), and the own check of the top's clock slew (45.7 ps at two leaf
+buffers of the register tree at SS, against 45 ps). Both verdicts read
+SIGNOFF FAIL all the same, because the record check compared the new
+layouts with the figures of R22 and R24 in `runs/signoff.csv` (wire length
+3.2% down in the core and 2.5% up at the top) and the top's `levels`
+check follows the core's verdict; the table now holds R28's figures. Since
+R24 the clock trunks stay on their layers at both levels, the router
+leaves no marker at either level (the pixel pins end 72 nm short of the
+notch's edges), the cores' trunk repeaters read at most 38.7 ps, and a
+ray whose step is under 128 units on every axis ends after its first
+position (review case R2-1). RTL freeze: the core's outline is
 269.46 x 179.55 um (48,381 um2) at 62.0% placed utilization, and the top's
 L-shaped die is 584.01 x 603.99 um less a 233.604 x 211.41 um notch
 (303,350 um2; the command's die_area_um2 is the bounding box, 352,736 um2);
@@ -48,22 +48,22 @@ earlier layouts of commit `ddb326d` and are not yet repeated on R28's.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +1.6 ps at SS (input `load_addr[3]`; flow +9.0 ps) | R28 |
-| clock, top | 740.7 ps | flow setup +11.9 ps at SS; sign-off: +6.8 ps on R24's layout | R28, R24 |
-| hold | at SS with aging, at FF without | sign-off core +8.6 ps (FF); top flow +6.1 ps (SS), +6.0 ps (FF); top sign-off +2.9 ps on R24's layout | R28, R24 |
+| clock, top | 740.7 ps | sign-off setup +3.2 ps at SS, every mode and corner (input `load_data[90]`; flow +11.9 ps) | R28 |
+| hold | at SS with aging, at FF without | sign-off core +8.6 ps (FF), +17.8 ps (SS); top +12.7 ps (SS), +7.5 ps (FF) | R28 |
 | sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R28 |
 | SLVT share | at most 32% of cells | core 12.8%, top 8.8% | own check, R22, R24 |
 | core utilization | 62%, 3:2 outline | 62.0% placed in 269.46 x 179.55 um | R6 |
-| data slew | 70 ps | core: passes (sign-off electrical); top 65.9 ps on R24's layout | R28, R24 |
-| clock-pin slew | 45 ps at every corner | core 28.3 ps (sign-off's clock slew, SS); top: the cores' trunk chains 38.7 ps, the register tree 45.7 ps at SS (open) | R28, R27 |
-| skew | 60 ps in a core, 120 ps across levels | core 31.7 ps (sign-off); across levels 60.7 ps at SS on R24's layout | R28, R24 |
+| data slew | 70 ps | core and top pass (sign-off electrical, every corner) | R28 |
+| clock-pin slew | 45 ps at every corner | core 41.8 ps at SS; top 45.7 ps at SS (2 pins of the register tree over; the cores' trunk chains 38.7 ps), 40.2 ps at TT, 38.7 ps at FF (open) | own check, R28 |
+| skew | 60 ps in a core, 120 ps across levels | core 36.6 ps at SS; across levels 60.7 ps at SS on R24's layout | own check, R28, R24 |
 | flat timing | no negative slack across the hierarchy | passes at every mode and corner on R24's layout | own check, R24 |
 | scan and reset | every chain shifts; no control output unknown after reset | all 20 chains of the top and 4 of the core shift; four-state start passes | own check, R22, R24 |
-| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.50%; top 1.21% VDD, 1.42% VSS on R24's layout | R28, R24 |
+| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.42% VDD, 0.50% VSS; top from the bump array 1.53% VDD, 1.19% VSS; summed 1.95% and 1.69% | R28 |
 | port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in each level's SDC | R28, R24 |
 | clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R27, R28 |
 | router violations | none | core 0, top 0 (the flow's rule check) | R28 |
-| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes; drc M4.W.3 alone on R24's layout (`tool:` row) | R28, R24 |
-| sign-off | SIGNOFF PASS at both levels | core: every design check passes, record failed on R22's figures (SIGNOFF FAIL); top: run under way | R28 |
+| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,204 markers) on the memories inside the cores (`tool:` row) | R28 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels on the record check against R22's and R24's figures, now replaced; otherwise core all pass, top open on drc (`tool:`) and mutants (since caught) | R28 |
 | placed size | about 305,000 cells (estimate) | 423,842 standard cells: 95,148 a core, 43,250 at the top (plan, section Size) | R28 |
 
 ## The grade
