@@ -111,7 +111,29 @@ inside the cores, the ``tool:`` row.
 The own checks
 --------------
 
-The own checks run after both levels. On the top's clock slew they read
-45.7 ps at ``clkbuf_leaf_79_clk/A`` and 45.2 ps at ``clkbuf_leaf_80_clk/A``
-at SS in both modes (TT 40.2 ps, FF 38.7 ps), and the core's 41.8 ps at SS.
-The core's skew is 36.6 ps at SS.
+The own checks ran after both levels, each to its end. When this record
+was written they had given:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock slew
+     - core passes (41.8 ps at SS, 35.0 at TT, 33.3 at FF); top fails at SS in
+       both modes, 45.7 ps at ``clkbuf_leaf_79_clk/A`` and 45.2 ps at
+       ``clkbuf_leaf_80_clk/A`` (40.2 ps at TT, 38.7 ps at FF)
+   * - skew
+     - core 36.6 ps at SS (limit 60); across the levels 103.5 ps at SS,
+       68.1 ps at TT and 60.9 ps at FF over 62,261 registers (limit 120)
+   * - SLVT share
+     - core 13.0%, top 8.3% (limit 32%)
+   * - clock trunk layers
+     - both levels pass
+   * - flat timing, summed IR drop, drc stand-in, scan flush, four-state start
+     - still running; not read for this record
+
+Skew across the levels rose from 60.7 ps (R24) to 103.5 ps at SS: the
+cores' clock pins now arrive at 312 to 329 ps against 290 to 306 ps, and
+the top's register tree follows them by its offset. It stays within the
+limit.

@@ -51,16 +51,16 @@ earlier layouts of commit `ddb326d` and are not yet repeated on R28's.
 | clock, top | 740.7 ps | sign-off setup +3.2 ps at SS, every mode and corner (input `load_data[90]`; flow +11.9 ps) | R28 |
 | hold | at SS with aging, at FF without | sign-off core +8.6 ps (FF), +17.8 ps (SS); top +12.7 ps (SS), +7.5 ps (FF) | R28 |
 | sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R28 |
-| SLVT share | at most 32% of cells | core 12.8%, top 8.8% | own check, R22, R24 |
+| SLVT share | at most 32% of cells | core 13.0%, top 8.3% | own check, R28 |
 | core utilization | 62%, 3:2 outline | 62.0% placed in 269.46 x 179.55 um | R6 |
 | data slew | 70 ps | core and top pass (sign-off electrical, every corner) | R28 |
 | clock-pin slew | 45 ps at every corner | core 41.8 ps at SS; top 45.7 ps at SS (2 pins of the register tree over; the cores' trunk chains 38.7 ps), 40.2 ps at TT, 38.7 ps at FF (open) | own check, R28 |
-| skew | 60 ps in a core, 120 ps across levels | core 36.6 ps at SS; across levels 60.7 ps at SS on R24's layout | own check, R28, R24 |
-| flat timing | no negative slack across the hierarchy | passes at every mode and corner on R24's layout | own check, R24 |
+| skew | 60 ps in a core, 120 ps across levels | core 36.6 ps at SS; across levels 103.5 ps at SS, 68.1 ps at TT, 60.9 ps at FF | own check, R28 |
+| flat timing | no negative slack across the hierarchy | passes at every mode and corner on R24's layout; on R28's still running when this was written | own check, R24 |
 | scan and reset | every chain shifts; no control output unknown after reset | all 20 chains of the top and 4 of the core shift; four-state start passes | own check, R22, R24 |
 | static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.42% VDD, 0.50% VSS; top from the bump array 1.53% VDD, 1.19% VSS; summed 1.95% and 1.69% | R28 |
 | port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in each level's SDC | R28, R24 |
-| clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R27, R28 |
+| clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R28 |
 | router violations | none | core 0, top 0 (the flow's rule check) | R28 |
 | DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,204 markers) on the memories inside the cores (`tool:` row) | R28 |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels on the record check against R22's and R24's figures, now replaced; otherwise core all pass, top open on drc (`tool:`) and mutants (since caught) | R28 |
