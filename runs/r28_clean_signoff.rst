@@ -134,6 +134,6 @@ was written they had given:
      - still running; not read for this record
 
 Skew across the levels rose from 60.7 ps (R24) to 103.5 ps at SS: the
-cores' clock pins now arrive at 312 to 329 ps against 290 to 306 ps, and
+cores' clock pins now arrive at 312 to 329 ps against 299 to 306 ps, and
 the top's register tree follows them by its offset. It stays within the
 limit.
