@@ -1450,7 +1450,7 @@ module rme_tb;
   localparam int SHORT_LATENCY = 512;
   localparam int SHORT_SPACING = 16;
   localparam int BATCH_MIN = 64;
-  localparam int CORES = 4;
+  localparam int CORES = rme_pkg::CORES;
 
   // axes with a step outside -127 to 127
   function automatic int long_axes(input logic [127:0] ray);
@@ -1469,6 +1469,18 @@ module rme_tb;
   function automatic logic short_ray(input logic [127:0] ray);
     return long_axes(ray) == 0;
   endfunction
+
+  // the case's rays with this many long axes, each once per core in a row
+  task automatic order_on_every_core(input int axes);
+    order_n = 0;
+    for (int ray = 0; ray < case_n; ray++) begin
+      if (long_axes(case_rays[ray]) == axes) begin
+        for (int copy = 0; copy < CORES; copy++) begin
+          ray_order[order_n++] = ray;
+        end
+      end
+    end
+  endtask
 
   function automatic logic negative_ray(input logic [127:0] ray);
     for (int axis = 0; axis < 3; axis++) begin
@@ -1561,14 +1573,7 @@ module rme_tb;
     // Each short ray alone, spaced so that no core has more than one to do. A
     // spaced ray meets every core with its credits back, so round robin dispatch
     // gives four copies in a row to the four cores.
-    order_n = 0;
-    for (int ray = 0; ray < case_n; ray++) begin
-      if (short_ray(case_rays[ray])) begin
-        for (int copy = 0; copy < CORES; copy++) begin
-          ray_order[order_n++] = ray;
-        end
-      end
-    end
+    order_on_every_core(0);
     ray_spacing = SHORT_SPACING;
     bounded_stream(SHORT_LATENCY, 1000000, {case_name, " short rays spaced"}, alone);
     ray_spacing = 0;
@@ -1605,14 +1610,7 @@ module rme_tb;
   // ends one after its first position gives a wrong pixel.
   task automatic single_axis_on_every_core();
     longint taken;
-    order_n = 0;
-    for (int ray = 0; ray < case_n; ray++) begin
-      if (long_axes(case_rays[ray]) == 1) begin
-        for (int copy = 0; copy < CORES; copy++) begin
-          ray_order[order_n++] = ray;
-        end
-      end
-    end
+    order_on_every_core(1);
     if (order_n == 0) begin
       finish_fail($sformatf("case %s has no ray with a single long axis", case_name));
     end
