@@ -28,7 +28,11 @@ FINAL_CORE_CHAINS ?= build/rme_core/pnr/reports/scan_chains.txt
 FINAL_TOP_CHAINS ?= build/rme_top/pnr/reports/scan_chains.txt
 FINAL_CORE_LEF ?= build/rme_core/views/rme_core.lef
 FINAL_CORE_LIBS ?= build/rme_core/views/rme_core_%c.lib
-export FINAL_CORE_DEF FINAL_TOP_DEF FINAL_CORE_NETLIST FINAL_TOP_NETLIST FINAL_CORE_SPEF FINAL_TOP_SPEF FINAL_CORE_LEF FINAL_CORE_LIBS
+# the constraints that the top's sign-off timed, %m for the mode: the flat
+# timing takes its port reference pins from them
+FINAL_TOP_SDC ?= $(SIGNOFF_DIR)/rme_top/timing/%m/%c/effective.sdc
+export FINAL_CORE_DEF FINAL_TOP_DEF FINAL_CORE_NETLIST FINAL_TOP_NETLIST FINAL_CORE_SPEF FINAL_TOP_SPEF FINAL_CORE_LEF FINAL_CORE_LIBS \
+  FINAL_TOP_SDC
 
 # limits of the grade and the targets
 CLOCK_SLEW_PS ?= 45

@@ -12,7 +12,7 @@ mkdir -p "$out"
 log=$out/$level.$mode.$corner.log
 
 export CHECK_MODE=$mode CHECK_CORNER=$corner
-unset CHECK_DEF CHECK_NETLISTS CHECK_TOP CHECK_BLOCK_LEFS CHECK_BLOCK_LIBS
+unset CHECK_DEF CHECK_NETLISTS CHECK_TOP CHECK_BLOCK_LEFS CHECK_BLOCK_LIBS CHECK_REFERENCE_SDC
 # the flat level is the top with the four cores linked in
 case $level in
   rme_core)
@@ -28,6 +28,8 @@ case $level in
     export CHECK_NETLISTS="$FINAL_TOP_NETLIST $FINAL_CORE_NETLIST" CHECK_TOP=rme_top
     export CHECK_PARASITICS="$FINAL_TOP_SPEF u_core0=$FINAL_CORE_SPEF u_core1=$FINAL_CORE_SPEF u_core2=$FINAL_CORE_SPEF u_core3=$FINAL_CORE_SPEF"
     export CHECK_SDC=constraints/rme_top.$mode.sdc
+    reference=${FINAL_TOP_SDC//%m/$mode}
+    export CHECK_REFERENCE_SDC=${reference//%c/$corner}
     ;;
   *)
     echo "FAIL: unknown level $level"

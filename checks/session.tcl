@@ -186,11 +186,52 @@ proc load_design {} {
   }
 }
 
+# Port budgets count from the mean clock arrival of the top's own registers,
+# as the top is timed with its cores by their models. On the flat netlists
+# that mean would take in the cores' registers too and move every port budget
+# of the top by the cores' insertion delay. CHECK_REFERENCE_SDC names the SDC
+# that the top's sign-off wrote for the same mode and corner, and the SDC's
+# port_clock then takes the reference pin that it names for each clock.
+proc read_port_references {path} {
+  set handle [open [need_file $path]]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set references {}
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay } $line]} {
+      continue
+    }
+    if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+      continue
+    }
+    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]} {
+      fail "reference SDC $path: a reference pin without a clock: $line"
+    }
+    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+      fail "reference SDC $path: clock $clock has two reference pins"
+    }
+    dict set references $clock $pin
+  }
+  if {![dict size $references]} {
+    fail "reference SDC $path names no reference pin"
+  }
+  dict for {clock pin} $references {
+    if {[get_pins -quiet $pin] eq ""} {
+      fail "reference pin $pin of clock $clock is not in the design"
+    }
+    puts "port reference: $clock at $pin"
+  }
+  set ::port_reference_pins $references
+}
+
 # The SDC reads the grade from GRADE_DIR and takes its port references from
-# the built tree.
+# the built tree, or from CHECK_REFERENCE_SDC where that is given.
 proc read_mode_constraints {} {
   set ::env(GRADE_DIR) $::grade_dir
   set ::clock_tree_built 1
+  if {[setting CHECK_REFERENCE_SDC none] ne "none"} {
+    read_port_references $::env(CHECK_REFERENCE_SDC)
+  }
   read_sdc [need_file [setting CHECK_SDC]]
   set_propagated_clock [all_clocks]
 }

@@ -70,6 +70,22 @@ done
 expect fail flat_timing_no_hold_delay_FF timing flat_timing CHECK_NETLISTS="$cases/bad/tiny_top_no_hold_delay.v $cases/good/tiny_core.v" \
   CHECK_TOP=tiny_top CHECK_PARASITICS="$flat_spef" CHECK_CORNER=FF
 expect fail flat_timing_missing_netlist timing flat_timing CHECK_NETLISTS="$cases/good/missing.v" CHECK_TOP=tiny_top CHECK_PARASITICS=none
+# port references from the top's own timing
+ports_sdc=(CHECK_SDC=$cases/good/tiny_ports.sdc)
+sed -f $cases/bad/reference_pin_missing.sed $cases/good/tiny_reference.sdc > "$out/reference_pin_missing.sdc"
+sed -f $cases/bad/reference_pin_two.sed $cases/good/tiny_reference.sdc > "$out/reference_pin_two.sdc"
+for corner in SS FF; do
+  expect pass flat_timing_reference_$corner timing flat_timing "${flat_netlists[@]}" CHECK_PARASITICS="$flat_spef" \
+    CHECK_CORNER=$corner "${ports_sdc[@]}" CHECK_REFERENCE_SDC=$cases/good/tiny_reference.sdc
+done
+expect fail flat_timing_reference_missing_pin timing flat_timing "${flat_netlists[@]}" CHECK_PARASITICS="$flat_spef" \
+  "${ports_sdc[@]}" CHECK_REFERENCE_SDC="$out/reference_pin_missing.sdc"
+expect fail flat_timing_reference_two_pins timing flat_timing "${flat_netlists[@]}" CHECK_PARASITICS="$flat_spef" \
+  "${ports_sdc[@]}" CHECK_REFERENCE_SDC="$out/reference_pin_two.sdc"
+expect fail flat_timing_reference_none timing flat_timing "${flat_netlists[@]}" CHECK_PARASITICS="$flat_spef" \
+  "${ports_sdc[@]}" CHECK_REFERENCE_SDC=$cases/good/tiny.sdc
+expect fail flat_timing_reference_missing_file timing flat_timing "${flat_netlists[@]}" CHECK_PARASITICS="$flat_spef" \
+  "${ports_sdc[@]}" CHECK_REFERENCE_SDC=$cases/good/missing.sdc
 
 # SLVT share
 sed -f $cases/bad/slvt_everywhere.sed $cases/good/tiny_core.def > "$out/tiny_core_slvt.def"

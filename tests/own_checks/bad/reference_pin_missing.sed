@@ -1,0 +1,2 @@
+# a reference pin that is not in the design
+s|{launch/CLK}|{nowhere/CLK}|

@@ -1,0 +1,2 @@
+# two reference pins for one clock
+3s|{launch/CLK}|{capture/CLK}|
