@@ -136,12 +136,14 @@ bump-sources: build/rme_top/pnr/final.def flow/top/bump_sources.py
 # end, and any failure fails the target.
 SIGNOFF_CORE_JOBS ?= 4
 SIGNOFF_TOP_JOBS ?= 8
+# the own checks run once both levels are done, so more sessions fit
+SIGNOFF_CHECK_JOBS ?= 6
 signoff: gds-core gds-top
 	@mkdir -p build/signoff
 	signoff run signoff/rme_core.toml -j $(SIGNOFF_CORE_JOBS) > build/signoff/rme_core.log 2>&1 & core=$$!; \
 	signoff run signoff/rme_top.toml -j $(SIGNOFF_TOP_JOBS) > build/signoff/rme_top.log 2>&1 & top=$$!; \
 	wait $$core; core_status=$$?; wait $$top; top_status=$$?; \
 	tail -3 build/signoff/rme_core.log build/signoff/rme_top.log; \
-	$(MAKE) own-checks; own_status=$$?; \
+	$(MAKE) own-checks CHECK_JOBS=$(SIGNOFF_CHECK_JOBS); own_status=$$?; \
 	echo "sign-off: rme_core exit $$core_status, rme_top exit $$top_status, own checks exit $$own_status"; \
 	[ $$core_status -eq 0 ] && [ $$top_status -eq 0 ] && [ $$own_status -eq 0 ]
