@@ -10,16 +10,50 @@ open_previous
 routing_layers
 keep_trunk_layers
 
+# Returns the data pins and the clock tree pins over their limits less the
+# margin, as two lists.
 proc survey {def tag} {
   set ::env(PNR_SURVEY_DEF) $def
   set ::env(PNR_SURVEY_OUT) [file join $::report_dir ${::stage}_$tag.tsv]
   exec openroad -no_init -no_splash -exit -threads [env_or PNR_THREADS 8] \
     [file join $::flow_dir common slew_survey.tcl] >& [file join $::pnr_dir logs ${::stage}_survey_$tag.log]
-  set handle [open $::env(PNR_SURVEY_OUT)]
-  set pins [lmap line [split [string trim [read $handle]] \n] { lindex [split $line \t] 0 }]
-  close $handle
-  puts "slew survey $tag: [llength $pins] pins"
-  return $pins
+  set found {}
+  foreach file [list $::env(PNR_SURVEY_OUT) $::env(PNR_SURVEY_OUT).clock] {
+    set handle [open $file]
+    lappend found [lmap line [split [string trim [read $handle]] \n] { lindex [split $line \t] 0 }]
+    close $handle
+  }
+  puts "slew survey $tag: [llength [lindex $found 0]] data pins, [llength [lindex $found 1]] clock tree pins"
+  return $found
+}
+
+# Clock tree buffers one step stronger each, same flavour. A tree net whose
+# loads see too slow an edge gets a stronger driver, which keeps the tree's
+# shape; the branch then arrives a few ps earlier, which the route's final
+# timing reports.
+set stronger_buffer {BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx8
+  BUFx8 BUFx12f BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
+
+proc strengthen_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.+)$} $master -> size flavour]
+        || ![dict exists $::stronger_buffer $size]} {
+      error "slew ECO: clock net [$net getName] is driven by $master, which has no stronger buffer here"
+    }
+    set new_master [[ord::get_db] findMaster [dict get $::stronger_buffer $size]$flavour]
+    if {$new_master eq "NULL"} {
+      error "slew ECO: no [dict get $::stronger_buffer $size]$flavour in the kit"
+    }
+    $inst swapMaster $new_master
+    puts "slew ECO: clock net [$net getName], [$inst getName] from $master to [$new_master getName]"
+    return
+  }
+  error "slew ECO: clock net [$net getName] has no driving cell"
 }
 
 # pin or port by its name in the timer's reports
@@ -115,20 +149,33 @@ proc split_far_loads {net number} {
     [llength $far] [llength $loads] $number [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-# nets of the pins that the survey lists; the clock tree keeps its own limit
+# nets of the pins that the survey lists: data nets get a buffer, clock
+# tree nets a stronger driver
+lassign [survey [file join $pnr_dir [lindex $stages [expr {[lsearch -exact $stages $stage] - 1}]].def] before] \
+  data_pins clock_pins
 set nets {}
-foreach name [survey [file join $pnr_dir [lindex $stages [expr {[lsearch -exact $stages $stage] - 1}]].def] before] {
+foreach name $data_pins {
   set net [[find_terminal $name] getNet]
   if {[$net getSigType] eq "SIGNAL" && [$net getName] ni $nets} {
     lappend nets [$net getName]
   }
 }
+set clock_nets {}
+foreach name $clock_pins {
+  set net [[find_terminal $name] getNet]
+  if {[$net getName] ni $clock_nets} {
+    lappend clock_nets [$net getName]
+  }
+}
 
-if {[llength $nets]} {
+if {[llength $nets] || [llength $clock_nets]} {
   remove_fillers
   set before [placed_cells]
   global_route -start_incremental
   set block [ord::get_db_block]
+  foreach name $clock_nets {
+    strengthen_driver [$block findNet $name]
+  }
   set number 0
   foreach name $nets {
     split_far_loads [$block findNet $name] [incr number]

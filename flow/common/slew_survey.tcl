@@ -1,6 +1,7 @@
-# Data-net slews of a routed DEF on OpenROAD's extraction and timer, those
-# that sign-off reads. Writes each pin over the limit less a margin, with its
-# slew in ps, to PNR_SURVEY_OUT.
+# Slews of a routed DEF on OpenROAD's extraction and timer, those that
+# sign-off reads. Writes each data pin over the limit less a margin, with its
+# slew in ps, to PNR_SURVEY_OUT, and each clock tree pin over the clock
+# limit less its own margin to PNR_SURVEY_OUT.clock.
 
 source [file join [file dirname [info script]] route_setup.tcl]
 
@@ -37,3 +38,36 @@ foreach line $lines {
 }
 close $out
 puts "slew survey: $count pins over $threshold ps"
+
+# Clock tree pins: the inputs on clock nets over the grade's clock limit,
+# less PNR_CLOCK_SLEW_MARGIN percent. This extraction and timer read the same
+# clock slews as the own clock slew check on sign-off's parasitics (45.7 ps
+# at SS on the same pin, R28), so the margin is 0 by default: a stronger
+# driver moves its branch's arrival, and with it the port budgets' reference.
+set clock_threshold [expr {$clock_slew_limit * (1.0 - [env_or PNR_CLOCK_SLEW_MARGIN 0] / 100.0)}]
+set out [open $env(PNR_SURVEY_OUT).clock w]
+set count 0
+set checked 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "slew survey: [llength $pin] timing pins for clock pin $name"
+    }
+    set slew [get_property $pin slew_max]
+    incr checked
+    if {$slew ne "" && $slew > $clock_threshold} {
+      puts $out "[get_full_name $pin]\t$slew"
+      incr count
+    }
+  }
+}
+close $out
+puts "slew survey: $count clock pins over $clock_threshold ps, of $checked"
