@@ -312,3 +312,13 @@ file.
      - 0 (router, both); core 0 (deck)
      - core 13,175
      - ``r28_clean_signoff.rst``
+   * - R29
+     - both
+     - trials on R28's files: flat timing on the top's port reference pins, clock slew ECO on the top's stage 17, pad study on the core's GDS
+     - top +12.6 (clock ECO at no margin)
+     - 0
+     - top +6.9 (SS), +7.7 (FF)
+     - n/a
+     - pads: none clean in both views
+     - n/a
+     - ``r29_closure_trials.rst``

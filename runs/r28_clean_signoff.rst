@@ -130,8 +130,13 @@ was written they had given:
      - core 13.0%, top 8.3% (limit 32%)
    * - clock trunk layers
      - both levels pass
-   * - flat timing, summed IR drop, drc stand-in, scan flush, four-state start
-     - still running; not read for this record
+   * - flat timing
+     - func TT passes (+112.9 ps setup, +13.3 ps hold); func SS fails at
+       -36.2 ps setup on ``load_data[90]`` to ``u_load_path.upper_half[26]``,
+       since the port budgets took their reference from every register of
+       the flat netlists (R29); the FF and shift sessions had not ended
+   * - summed IR drop, drc stand-in, scan flush, four-state start
+     - not run: the session ended before them
 
 Skew across the levels rose from 60.7 ps (R24) to 103.5 ps at SS: the
 cores' clock pins now arrive at 312 to 329 ps against 299 to 306 ps, and
