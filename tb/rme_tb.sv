@@ -13,6 +13,11 @@ module rme_tb;
   localparam int SAMPLE_PERIOD = rme_pkg::SAMPLE_CYCLES;
   localparam int FULL_RATE_START = 16;
   localparam int RATE_GOAL_PCT = 90;
+  // The core's cycle model predicts 98.8% for the workload run (model
+  // README, the modelled sample rate). A design that falls more than
+  // three points below it has lost throughput that the architecture has,
+  // even where the requirement's goal still holds.
+  localparam int RATE_MODEL_FLOOR_PCT = 95;
   localparam int WORKLOAD_RAYS = 900;
   localparam int BATCH_LIMIT = 20000;
   localparam int BLANK_RAYS = 256;
@@ -871,6 +876,10 @@ module rme_tb;
     wait_done();
     if (worst < RATE_GOAL_PCT) begin
       report_error($sformatf("sustained rate of %0d%% is below the goal of %0d%%", worst, RATE_GOAL_PCT));
+    end
+    if (worst < RATE_MODEL_FLOOR_PCT) begin
+      report_error($sformatf("sustained rate of %0d%% is more than three points below the cycle model's 98.8%%",
+                             worst));
     end
     $display("FIGURE sample_rate_pct %0d", worst);
     $display("FIGURE dropped_samples %0d", dropped);
