@@ -305,9 +305,15 @@ crowded corridor north of the cores and up the west margin, and a fit of
 those chains from a BUFx12f (about 2.8 x (0.00092 L^2 + 0.079 L + 0.8) ps
 for L um) gives 33 ps at 75 um, 12 ps under the limit; the routed chains
 then read at most 38.7 ps (run R27). The shorter pitch adds two repeaters
-on the longest chain. The top's own register tree still has branches in
-the same corridors that read about 45.5 ps, over the 45 ps limit, which
-is open in ``signoff/pending``. The delay cells that even out the
+on the longest chain. The top's own register tree had one branch in the
+same corridor that read 45.7 ps (run R28): a BUFx8 driving four large
+leaf buffers up to 33 um away. The slew ECO stage now lists every clock
+tree pin over 45 ps on OpenROAD's extraction, which reads the same slews as
+the own check on sign-off's parasitics, and gives that net's driver one
+size more; that BUFx8 became a BUFx12f, and no clock pin stays over the
+limit (worst 44.8 ps, run R29). The ECO takes no margin below 45 ps: with
+5%, stronger drivers high in the tree moved the port budgets' reference
+register and cost 8 ps of setup (run R29). The delay cells that even out the
 four pins' arrival are measured against one latest pin chosen once, since a
 latest pin taken anew each round let two pins a cell apart take cells in
 turn (run R27).
@@ -331,7 +337,12 @@ The ECO rounds judge a layout on the router's own extraction, which has no
 coupling capacitance and reads the top's clock latency 13 to 16 ps short.
 Compared with the sign-off command on the worst endpoints (run R26), the
 flow read the top's port paths 5.3 to 9.4 ps optimistic in setup and up to
-9.9 ps in hold at SS, and the core's within 3.5 ps. The rounds' margins
+9.9 ps in hold at SS, and the core's within 3.5 ps. A port path bears
+the shift of the reference register as well: on the core's input
+``load_addr[3]`` in run R28 sign-off read +1.6 ps where the flow read
++10.4 ps, because the reference register (behind a clock gate) arrived
+11.5 ps later in sign-off and the capturing register only 3.8 ps later;
+the data path and setup time add 0.9 ps. The rounds' margins
 follow: setup 15 ps at the top and 5 ps in the core, hold 7 ps in the core
 at SS and FF, and at the top 7.5 ps at SS and 4 ps at FF. The top's port
 paths cannot hold the worst spreads of setup and hold at once: hold
