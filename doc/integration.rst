@@ -486,8 +486,10 @@ Open sign-off items
 
 The status paragraph and the Targets table of the project's README name
 each open item with its current figure and run, and ``signoff/pending``
-lists them. Two of them concern an integrator. The deck's rule M4.W.3 is
+lists them. One of them concerns an integrator: the deck's rule M4.W.3 is
 open at the top on the via pads onto the memories inside the cores, which
 the deck sees without the memories' pins, so a chip-level run of the same
-deck will show them too. The top's register tree has a few clock pins a
-little over the 45 ps limit at SS, in the corridor north of the cores.
+deck will show them too, unless it draws the memories' LEF pins inside the
+cores. The top's clock tree keeps every pin at or under 45 ps at SS; the
+worst is 0.2 ps under the limit, in the corridor north of the cores, so a
+chip-level wire over that corridor on M6 or M7 can take it over.

@@ -223,7 +223,8 @@ Size
 ^^^^
 
 The mission's estimate of about 305,000 placed cells (70,000 a core, 25,000
-at the top) counted the logic alone. On the routed layouts of run R28 the
+at the top) counted the logic alone. On the routed layouts of runs R28 and
+R30 (the same counts; R30's top differs by one stronger clock buffer) the
 levels hold these standard cells, with taps and fill counted apart:
 
 ==================  ========  ========
@@ -395,7 +396,8 @@ pair, the weight word registered at the lanes, and the links' two pipeline
 stages with their fences and repeater rows. ``flow/common/risks.tcl`` reads
 each risk's paths on a routed level at SS with the grade: the worst setup
 slack, the worst data slew on those paths, and the tracks left on the trunk
-layers where they run. On the layouts of run R28:
+layers where they run. On the layouts of run R28, which R30 repeats with
+the same figures:
 
 ==================  ====================================  ==========  ==========
 risk                paths                                 setup (ps)  slew (ps)

@@ -322,3 +322,13 @@ file.
      - pads: none clean in both views
      - n/a
      - ``r29_closure_trials.rst``
+   * - R30
+     - both
+     - release 1.0: one make signoff from a clean checkout of c5fc452; core SIGNOFF PASS, top SIGNOFF OPEN on drc's tool row alone, every own check passes
+     - core +1.6, top +5.4 (sign-off)
+     - 0
+     - core +8.6, top +7.5 (sign-off, FF)
+     - n/a
+     - 0 (router, both); core 0 (deck); top M4.W.3 alone
+     - core 13,175; top 6,303
+     - ``r30_release_signoff.rst``

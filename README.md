@@ -11,60 +11,64 @@ composites front to back. The block is built on ASAP7 at 1.35 GHz with the
 15-year automotive grade: 52,000 synthesized cells a core, 19,000 at the top,
 and 55 SRAMs.
 
-<img src="doc/img/rme_top_routed.png" width="360" alt="routed rme_top: four cores in a 2x2 cluster, the top's logic in the north-west block, the notch at the north-east">
+<img src="doc/img/rme_top_routed.png" width="360" alt="routed rme_top of run R30: four cores in a 2x2 cluster, the top's logic in the north-west block, the notch at the north-east">
 
-**Status: not signed off.** One `make signoff` from a clean checkout of
-commit `ccdc431` (run R28) rebuilt both levels and ran the sign-off command
-on each. Every check of either design passes but three rows that stand on
-`signoff/pending`: the `tool:` row M4.W.3 at the top's drc, the top's
-mutant check (25 of 30; the bench at this commit catches the mutant, 26 of
-30), and the own check of the top's clock slew (45.7 ps at two leaf
-buffers of the register tree at SS, against 45 ps). Both verdicts read
-SIGNOFF FAIL all the same, because the record check compared the new
-layouts with the figures of R22 and R24 in `runs/signoff.csv` (wire length
-3.2% down in the core and 2.5% up at the top) and the top's `levels`
-check follows the core's verdict; the table now holds R28's figures. Since
-R24 the clock trunks stay on their layers at both levels, the router
-leaves no marker at either level (the pixel pins end 72 nm short of the
-notch's edges), the cores' trunk repeaters read at most 38.7 ps, and a
-ray whose step is under 128 units on every axis ends after its first
-position (review case R2-1). RTL freeze: the core's outline is
-269.46 x 179.55 um (48,381 um2) at 62.0% placed utilization, and the top's
-L-shaped die is 584.01 x 603.99 um less a 233.604 x 211.41 um notch
-(303,350 um2; the command's die_area_um2 is the bounding box, 352,736 um2);
-the RTL changes since freeze, each with its reason, are listed in
-`doc/plan.rst`.
+**Status: release 1.0, commit `c5fc452`, run R30.** One `make signoff`
+from a clean checkout of that commit rebuilt both levels, ran the sign-off
+command on each and then the own checks.
+
+- `rme_core`: **SIGNOFF PASS** (29 checks passed).
+- `rme_top`: **SIGNOFF OPEN** on one row of `signoff/pending`, drc's
+  `tool:` row: the deck flags M4.W.3 (34,204 markers) on the M4 landings of
+  the cores' supply vias onto the memories inside the cores, because it
+  draws a memory's LEF pins only where the memory is an instance of the
+  level judged. The own check `check-drc-inner-memories` stands in for that
+  rule and passes (every marker lies on such a pin). No via pad tried on
+  the design's side is clean both alone and on the memories' bars (R29).
+- Every own check passes in R30.
+
+The commits after `c5fc452` change records, documents, the routed picture
+and the wording of the pending row only. RTL freeze: the core's outline is 269.46 x 179.55 um
+(48,381 um2) at 62.0% placed utilization, and the top's L-shaped die is
+584.01 x 603.99 um less a 233.604 x 211.41 um notch (303,350 um2; the
+command's die_area_um2 is the bounding box, 352,736 um2); the RTL changes
+since freeze, each with its reason, are listed in `doc/plan.rst`.
+
+Open, and known: the top's worst clock pin passes with 0.2 ps to spare
+(44.8 ps at SS against 45 ps); four mutants have neither a kill nor an
+equivalence argument (core 12; top 9, 26 and 99; `tb/README.rst`), while
+core 5, 102 and 105 and top 10, 28, 90 and 95 are argued equivalent at the
+top; the bench's runs take 62 to 64 s under sign-off, over the 40 s that
+the command advises.
 
 ## Targets
 
 "Flow" is the flow's own timer after routing and extraction, with the
 grade's derates; "sign-off" is `signoff run`. Runs are recorded in `runs/`.
-Figures marked R28 come from the layouts of commit `ccdc431`, which the
-later commits up to this one leave unchanged (they change the bench, the
-documents and the run table); figures marked R24 or R22 come from the
-earlier layouts of commit `ddb326d` and are not yet repeated on R28's.
-"Own check" is the own checks on the files of those runs.
+Every figure comes from run R30 (commit `c5fc452`) unless the row names
+another run. "Own check" is the own checks on R30's files.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +1.6 ps at SS (input `load_addr[3]`; flow +9.0 ps) | R28 |
-| clock, top | 740.7 ps | sign-off setup +3.2 ps at SS, every mode and corner (input `load_data[90]`; flow +11.9 ps) | R28 |
-| hold | at SS with aging, at FF without | sign-off core +8.6 ps (FF), +17.8 ps (SS); top +12.7 ps (SS), +7.5 ps (FF) | R28 |
-| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R28 |
-| SLVT share | at most 32% of cells | core 13.0%, top 8.3% | own check, R28 |
+| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +1.6 ps at SS (input `load_addr[3]`; flow +9.0 ps) | R30 |
+| clock, top | 740.7 ps | sign-off setup +5.4 ps at SS, every mode and corner (input `load_data[90]`; flow +12.6 ps) | R30 |
+| hold | at SS with aging, at FF without | sign-off core +17.8 ps (SS), +8.6 ps (FF); top +14.3 ps (SS), +7.5 ps (FF) | R30 |
+| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R30 |
+| SLVT share | at most 32% of cells | core 13.0%, top 8.3% | own check, R30 |
 | core utilization | 62%, 3:2 outline | 62.0% placed in 269.46 x 179.55 um | R6 |
-| data slew | 70 ps | core and top pass (sign-off electrical, every corner) | R28 |
-| clock-pin slew | 45 ps at every corner | core 41.8 ps at SS; top 45.7 ps at SS (2 pins of the register tree over; the cores' trunk chains 38.7 ps), 40.2 ps at TT, 38.7 ps at FF (open) | own check, R28 |
-| skew | 60 ps in a core, 120 ps across levels | core 36.6 ps at SS; across levels 103.5 ps at SS, 68.1 ps at TT, 60.9 ps at FF | own check, R28 |
-| flat timing | no negative slack across the hierarchy | passes at every mode and corner on R24's layout; on R28's still running when this was written | own check, R24 |
-| scan and reset | every chain shifts; no control output unknown after reset | all 20 chains of the top and 4 of the core shift; four-state start passes | own check, R22, R24 |
-| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.42% VDD, 0.50% VSS; top from the bump array 1.53% VDD, 1.19% VSS; summed 1.95% and 1.69% | R28 |
-| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in each level's SDC | R28, R24 |
-| clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R28 |
-| router violations | none | core 0, top 0 (the flow's rule check) | R28 |
-| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,204 markers) on the memories inside the cores (`tool:` row) | R28 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels on the record check against R22's and R24's figures, now replaced; otherwise core all pass, top open on drc (`tool:`) and mutants (since caught) | R28 |
-| placed size | about 305,000 cells (estimate) | 423,842 standard cells: 95,148 a core, 43,250 at the top (plan, section Size) | R28 |
+| data slew | 70 ps | core and top pass (sign-off electrical, every corner) | R30 |
+| clock-pin slew | 45 ps at every corner | core 41.8 ps at SS, 35.0 at TT, 33.3 at FF; top 44.8 ps at SS, 40.2 at TT, 38.7 at FF | own check, R30 |
+| skew | 60 ps in a core, 120 ps across levels | core 36.6 ps at SS; across levels 103.5 ps at SS, 68.1 ps at TT, 60.9 ps at FF | own check, R30 |
+| flat timing | no negative slack across the hierarchy | every mode and corner passes; worst setup +5.4 ps (func SS), worst hold +7.5 ps (FF) | own check, R30 |
+| scan and reset | every chain shifts; no control output unknown after reset | the core's 4 chains and the top's 20 shift with no wrong bit; 33 control outputs, none unknown after reset | own check, R30 |
+| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.42% VDD, 0.50% VSS; top from the bump array 1.53% VDD, 1.19% VSS; summed 1.95% and 1.69% | R30 |
+| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in each level's SDC | R30 |
+| clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R30 |
+| router violations | none | core 0, top 0 (the flow's rule check) | R30 |
+| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,204 markers) on the memories inside the cores (`tool:` row; the own stand-in passes) | R30 |
+| mutants | 85% caught, all and control | core 28 of 30, 18 of 20; top 26 of 30, 17 of 20 | R30 |
+| sign-off | SIGNOFF PASS at both levels | core SIGNOFF PASS; top SIGNOFF OPEN on drc's `tool:` row alone | R30 |
+| placed size | about 305,000 cells (estimate) | 423,842 standard cells: 95,148 a core, 43,250 at the top (plan, section Size) | R28, R30 |
 
 ## The grade
 
@@ -111,6 +115,12 @@ the floorplan checks on the placed databases, `flow/ci_gate.py` (no negative
 slack or router violation that `signoff/pending` does not list) and the
 equivalence of each level's last netlist to the RTL. It prints
 `N passed, N failed`.
+
+`make signoff` takes about four hours on this machine (R30: 29 minutes of
+build, 160 minutes of sign-off with both levels side by side, 57 minutes of
+own checks). It does not write `runs/signoff.csv`:
+after a change that moves the main figures, run the command once with
+`--record` and commit the table, or the record check fails.
 
 The project's own checks (`checks/`) cover what the sign-off command does
 not measure: clock-tree slew against 45 ps, skew, the SLVT share, clock trunk
