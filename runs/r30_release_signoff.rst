@@ -142,3 +142,8 @@ view of both levels (exit 0).
 ``make signoff`` took 4 hours 5 minutes: 29 minutes of build, 160 of the
 sign-off command, and 57 of the own checks, of which the scan flush
 took 37 (most of it the Verilator build of the top's whole netlist).
+
+A clean clone of commit ``f1b7cb9`` (this record's commit, with the same
+design and flow) ran the CI script with an empty home folder afterwards:
+2 passed, 0 failed, in 27 minutes; its flow rebuilt the top's final DEF
+with R30's checksum.
