@@ -15,7 +15,7 @@ WALL_X = rm.GRID - 1
 BATCH = 96
 ORDINARY = 48
 SLOTS = 64
-LONG_SLOTS = range(54, 63)
+LONG_SLOTS = range(56, 63)
 
 
 def first_sample(result):
@@ -115,7 +115,9 @@ def main():
     gc.summary("short", results0)
 
     # Four rays for each slot of a core, in dispatch order: rays along x of 128
-    # positions, and of 512 positions for slots 54 to 62, which end last.
+    # positions, and of 512 positions for slots 56 to 62, which end last. The
+    # rays of slots 52 to 55 end first, so that the last rounds of every core
+    # pick only from slots above them and wrap from slot 63 to the lower pick.
     rays = []
     for i in range(4 * SLOTS):
         positions = 512 if i // 4 in LONG_SLOTS else 128
