@@ -69,3 +69,11 @@ reason = "scan chains are stitched after the first global placement; the RTL tie
 what = "unread_input"
 names = ["test_mode"]
 reason = "test mode only bypasses reset synchronizers, and the core has none"
+
+# The core alone at its ports, with pixel credits held back until the MLP's
+# result queue fills, which the top's links never do.
+[[extra_bench]]
+top = "rme_core_tb"
+files = ["tb/rme_tb_pkg.sv", "tb/core/rme_core_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=credits", "+test=credits +seed=1", "+test=credits +case=retire"]
