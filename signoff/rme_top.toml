@@ -89,3 +89,11 @@ reason = "request and acknowledge toggles of the configuration and status crossi
 scheme = "qualified"
 from = ["u_cfg_cdc.bus*", "u_stat_cdc.snapshot*"]
 reason = "held buses, copied only after the synchronized request toggle has changed"
+
+# DROPS1 past bit 14 needs over 262,144 cycles of core 1, longer than the
+# design's own runs may take.
+[[extra_bench]]
+top = "rme_tb"
+files = ["tb/rme_tb_pkg.sv", "tb/rme_tb_apb.sv", "tb/rme_tb_protocol.sv", "tb/rme_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=drops"]

@@ -1674,6 +1674,93 @@ module rme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // drops: the drop counters past bit 14 on every core
+
+  // A lone ray takes two samples and about ten more that are dropped, 12 MLP
+  // passes in all. One ray every 48 cycles gives each core a ray every 192.
+  localparam int DROP_SPACING = 48;
+  localparam int DROP_RAY_LIMIT = 8000;
+  localparam int DROP_READ_PERIOD = 3000;
+  localparam longint DROP_TARGET = 1 << 14;
+
+  // every counter value must be at least the one read before it
+  task automatic read_rising_counters(inout longint samples [4], inout longint drops [4]);
+    longint samples_now [4];
+    longint drops_now [4];
+    longint when [4];
+    read_core_counters(samples_now, drops_now, when);
+    for (int core = 0; core < 4; core++) begin
+      if (samples_now[core] < samples[core]) begin
+        report_error($sformatf("SAMPLES%0d reads %0d after %0d", core, samples_now[core], samples[core]));
+      end
+      if (drops_now[core] < drops[core]) begin
+        report_error($sformatf("DROPS%0d reads %0d after %0d", core, drops_now[core], drops[core]));
+      end
+      samples[core] = samples_now[core];
+      drops[core] = drops_now[core];
+    end
+  endtask
+
+  // A core that holds one ray keeps sampling it until the stop arrives, so
+  // rays are spaced to keep about one in each core. Rays go in until DROPS1
+  // reads DROP_TARGET or more, or DROP_RAY_LIMIT rays have gone.
+  task automatic test_drops();
+    longint samples [4];
+    longint drops [4];
+    longint start;
+    longint next_read;
+    logic below_seen;
+    logic above_seen;
+
+    read_case("drops", 1'b0);
+    power_on();
+    load_all();
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+    pix_mode = PIX_ALWAYS;
+    for (int core = 0; core < 4; core++) begin
+      samples[core] = 0;
+      drops[core] = 0;
+    end
+    below_seen = 1'b0;
+    above_seen = 1'b0;
+    start = cycle;
+    ray_spacing = DROP_SPACING;
+    send_rays(0, DROP_RAY_LIMIT, EXPECT_MODEL0);
+
+    // counters while the rays go in and drain
+    last_progress = cycle;
+    next_read = cycle;
+    while (ray_todo > 0 || ray_valid || queue_head != queue_tail) begin
+      @(posedge clk);
+      if (cycle - last_progress > STALL_LIMIT) begin
+        finish_fail($sformatf("no progress: %0d rays to send, %0d pixels missing", ray_todo, queue_tail - queue_head));
+      end
+      if (cycle >= next_read) begin
+        read_rising_counters(samples, drops);
+        if (drops[1] < DROP_TARGET) begin
+          below_seen = 1'b1;
+        end else begin
+          above_seen = 1'b1;
+          stop_rays();
+        end
+        next_read = cycle + DROP_READ_PERIOD;
+      end
+    end
+    ray_spacing = 0;
+    read_rising_counters(samples, drops);
+    if (!below_seen || !above_seen || drops[1] < DROP_TARGET) begin
+      report_error($sformatf("DROPS1 was not read below and then above %0d (last %0d)", DROP_TARGET, drops[1]));
+    end
+
+    for (int core = 0; core < 4; core++) begin
+      $display("core %0d: %0d samples composited, %0d dropped", core, samples[core], drops[core]);
+    end
+    $display("cycle %0d: %0d rays in %0d cycles", cycle, rays_accepted, last_pixel_cycle - start);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // first_cycle: transfers in the first cycle after each reset
 
   localparam int LEVEL0_BEATS = 32;
@@ -1804,6 +1891,7 @@ module rme_tb;
       "retire": test_stream("retire", 2);
       "zero": test_zero();
       "slots": test_slots();
+      "drops": test_drops();
       "first_cycle": test_first_cycle();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
