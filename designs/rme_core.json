@@ -87,7 +87,8 @@
       "+test=retire",
       "+test=zero",
       "+test=slots",
-      "+test=first_cycle"
+      "+test=first_cycle",
+      "+test=reset_status"
     ]
   },
   "spec": "doc/interface.rst",

@@ -274,7 +274,8 @@ during a reset), so a ray never changes its step while it marches. A write of
 The writable registers live in the ``pclk`` domain, and the core domain holds
 a copy. A write reaches the copy within 8 ``pclk`` cycles. Status and counters
 are sampled in the core domain and reach the registers within 8 ``pclk``
-cycles, so a read can be that old. A write to ``MODEL`` changes the model of
+cycles, so a read can be that old. Right after ``presetn`` alone the copy
+is older (see Resets). A write to ``MODEL`` changes the model of
 rays dispatched after the copy is updated, and never a ray already dispatched.
 
 Resets
@@ -304,6 +305,14 @@ usual. The ray queue, the load index and the counters keep their contents. An
 access whose setup phase falls while the end of ``presetn`` is still being
 synchronized (up to 4 ``pclk`` cycles after the pin rises) completes with
 ``pslverr`` = 1 and has no effect.
+
+The status copy is held while the crossing is in reset, because the other
+end may be taking it in that cycle. Until the first copy after ``presetn``
+has arrived, 8 ``pclk`` cycles after the pin rises at the latest, ``STATUS``
+and the counters read as they stood when ``presetn`` fell. That copy is at
+most 8 ``pclk`` cycles older than the fall and holds no event later than 4
+``clk`` cycles after it, when the core domain sees the fall. Pixels that
+leave during ``presetn`` are counted, and appear with the first new copy.
 
 ``pix_valid`` is 0 during ``rst_n``. No port accepts a transfer while the
 logic behind it is in reset.

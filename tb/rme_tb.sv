@@ -251,6 +251,7 @@ module rme_tb;
   longint pixels_received = 0;
   longint rays_since_reset = 0;
   longint pixels_since_reset = 0;
+  longint pixel_cycle [longint];
   longint samples_expected = 0;
   longint drops_bound = 0;
   logic samples_known = 1'b1;
@@ -285,6 +286,7 @@ module rme_tb;
     queue_head = queue_head + 1;
     pixels_received = pixels_received + 1;
     pixels_since_reset = pixels_since_reset + 1;
+    pixel_cycle[pixels_since_reset] = cycle;
     last_pixel_cycle = cycle;
     counts = case_counts[index];
     good = 1'b1;
@@ -1761,6 +1763,84 @@ module rme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // reset_status: status reads right after presetn alone
+
+  localparam int STATUS_PULSES = 8;
+
+  // pixels received by the end of a clk cycle, from the record of receive_pixel
+  function automatic longint pixels_by(input longint when);
+    longint count;
+    count = pixels_since_reset;
+    while (count > 0 && pixel_cycle[count] > when) begin
+      count--;
+    end
+    return count;
+  endfunction
+
+  // The first read after presetn returns the copy from when presetn fell,
+  // and a read from 8 pclk cycles after the pin rises a fresh one.
+  task automatic test_reset_status();
+    logic [31:0] value;
+    logic error;
+    longint fall_cycle;
+    longint rise_cycle;
+    longint start_cycle;
+    longint pclk_cycles;
+    longint low;
+    longint high;
+
+    read_case("basic", 1'b0);
+    power_on();
+    load_all();
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+    pix_mode = PIX_ALWAYS;
+    send_rays(0, 1280, EXPECT_MODEL0);
+    pclk_cycles = longint'($ceil(8.0 * pclk_period / clk_period));
+
+    for (int pulse = 0; pulse < STATUS_PULSES; pulse++) begin
+      wait_pixels(10);
+      random_delay();
+      presetn = 1'b0;
+      fall_cycle = cycle;
+      wait_pclk(4 + pulse % 4);
+      random_delay();
+      presetn = 1'b1;
+      rise_cycle = cycle;
+
+      // first access that the reset allows
+      wait_pclk(4);
+      apb_access(1'b0, ADDR_PIXEL_COUNT, 32'h0, value, error);
+      low = pixels_by(fall_cycle - pclk_cycles);
+      high = pixels_by(fall_cycle + 4);
+      if (error) begin
+        report_error("pslverr on the first read of PIXEL_COUNT after presetn");
+      end else if (value < low || value > high) begin
+        report_error($sformatf("PIXEL_COUNT reads %0d after presetn, expected %0d to %0d as when it fell",
+                               value, low, high));
+      end
+
+      // fresh copy
+      while (cycle < rise_cycle + pclk_cycles) begin
+        wait_pclk(1);
+      end
+      start_cycle = cycle;
+      apb_access(1'b0, ADDR_PIXEL_COUNT, 32'h0, value, error);
+      low = pixels_by(start_cycle - pclk_cycles);
+      if (error || value < low || value > pixels_since_reset) begin
+        report_error($sformatf("PIXEL_COUNT reads %0d (pslverr %b) 8 pclk cycles after presetn, expected %0d to %0d",
+                               value, error, low, pixels_since_reset));
+      end
+      $display("cycle %0d: presetn pulse %0d, PIXEL_COUNT %0d to %0d", cycle, pulse, value, pixels_since_reset);
+
+      configure(case_step, 1'b0);
+      set_run(1'b1);
+    end
+    wait_done();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // first_cycle: transfers in the first cycle after each reset
 
   localparam int LEVEL0_BEATS = 32;
@@ -1892,6 +1972,7 @@ module rme_tb;
       "zero": test_zero();
       "slots": test_slots();
       "drops": test_drops();
+      "reset_status": test_reset_status();
       "first_cycle": test_first_cycle();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
