@@ -332,3 +332,13 @@ file.
      - 0 (router, both); core 0 (deck); top M4.W.3 alone
      - core 13,175; top 6,303
      - ``r30_release_signoff.rst``
+   * - R31
+     - both
+     - the command's function groups from a clean clone of 3fc37fe on R30's files: all pass; mutants core 29 of 30 and 18 of 20, top 29 of 30 and 18 of 20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r31_bench_mutants.rst``

@@ -28,18 +28,26 @@ command on each and then the own checks.
 - Every own check passes in R30.
 
 The commits after `c5fc452` change records, documents, the routed picture
-and the wording of the pending row only. RTL freeze: the core's outline is 269.46 x 179.55 um
+and the wording of the pending row, and add to the testbench (commit
+`3fc37fe`): a better `slots` case, the run `reset_status`, the run `drops`
+as an extra bench of the top and a testbench of the core at its own ports
+as an extra bench of the core. The RTL, constraints and flow are R30's. Run
+R31 repeated the command's function groups on both levels from a clean
+clone of `3fc37fe` with R30's files: every group passes. The interface
+specification now states what a status read returns right after `presetn`
+alone (section Resets), which the design did and the specification had
+not said. RTL freeze: the core's outline is 269.46 x 179.55 um
 (48,381 um2) at 62.0% placed utilization, and the top's L-shaped die is
 584.01 x 603.99 um less a 233.604 x 211.41 um notch (303,350 um2; the
 command's die_area_um2 is the bounding box, 352,736 um2); the RTL changes
 since freeze, each with its reason, are listed in `doc/plan.rst`.
 
 Open, and known: the top's worst clock pin passes with 0.2 ps to spare
-(44.8 ps at SS against 45 ps); four mutants have neither a kill nor an
-equivalence argument (core 12; top 9, 26 and 99; `tb/README.rst`), while
-core 5, 102 and 105 and top 10, 28, 90 and 95 are argued equivalent at the
-top; the bench's runs take 62 to 64 s under sign-off, over the 40 s that
-the command advises.
+(44.8 ps at SS against 45 ps). Every surviving mutant of R31 is argued
+equivalent at the top (core 5, 102 and 105; top 28, 90 and 95;
+`tb/README.rst`). The kills of core 12 and top 9 come from extra benches,
+which do not count at a release. The bench's runs take 56 to 57 s under sign-off, over the 40 s
+that the command advises.
 
 ## Targets
 
@@ -66,7 +74,7 @@ another run. "Own check" is the own checks on R30's files.
 | clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R30 |
 | router violations | none | core 0, top 0 (the flow's rule check) | R30 |
 | DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,204 markers) on the memories inside the cores (`tool:` row; the own stand-in passes) | R30 |
-| mutants | 85% caught, all and control | core 28 of 30, 18 of 20; top 26 of 30, 17 of 20 | R30 |
+| mutants | 85% caught, all and control | core 29 of 30, 18 of 20; top 29 of 30, 18 of 20 (28 of 30 at both levels by the design's own bench alone) | R31 |
 | sign-off | SIGNOFF PASS at both levels | core SIGNOFF PASS; top SIGNOFF OPEN on drc's `tool:` row alone | R30 |
 | placed size | about 305,000 cells (estimate) | 423,842 standard cells: 95,148 a core, 43,250 at the top (plan, section Size) | R28, R30 |
 
