@@ -99,6 +99,12 @@ aside by the command's rule this time, together with 31, and both were
 redrawn. The remaining survivors are those argued equivalent at the top in
 the bench notes (core 5, 102, 105; top 28, 90, 95).
 
+A clone of commit ``3f7ac45`` run as CI runs it (an empty ``HOME``, no
+environment beyond the tools' paths) passed in 31 minutes (2 passed, 0
+failed). Its flow rebuilt both final DEFs with R30's checksums
+(``830d24af...`` for the core, ``876b0240...`` for the top), so R30's
+layout is the layout of this commit.
+
 Not run
 -------
 
