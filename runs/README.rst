@@ -342,3 +342,13 @@ file.
      - n/a
      - n/a
      - ``r31_bench_mutants.rst``
+   * - R32
+     - top
+     - the command's drc alone, again, on R30's GDS: M4.W.3 alone (34,204 markers), as R30
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top M4.W.3 alone
+     - n/a
+     - ``r32_top_drc_again.rst``

@@ -25,6 +25,7 @@ command on each and then the own checks.
   level judged. The own check `check-drc-inner-memories` stands in for that
   rule and passes (every marker lies on such a pin). No via pad tried on
   the design's side is clean both alone and on the memories' bars (R29).
+  Run again alone on R30's GDS (R32), drc gives the same markers.
 - Every own check passes in R30.
 
 The commits after `c5fc452` change records, documents, the routed picture
@@ -73,7 +74,7 @@ another run. "Own check" is the own checks on R30's files.
 | port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in each level's SDC | R30 |
 | clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R30 |
 | router violations | none | core 0, top 0 (the flow's rule check) | R30 |
-| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,204 markers) on the memories inside the cores (`tool:` row; the own stand-in passes) | R30 |
+| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,204 markers) on the memories inside the cores (`tool:` row; the own stand-in passes) | R30, R32 |
 | mutants | 85% caught, all and control | core 29 of 30, 18 of 20; top 29 of 30, 18 of 20 (28 of 30 at both levels by the design's own bench alone) | R31 |
 | sign-off | SIGNOFF PASS at both levels | core SIGNOFF PASS; top SIGNOFF OPEN on drc's `tool:` row alone | R30 |
 | placed size | about 305,000 cells (estimate) | 423,842 standard cells: 95,148 a core, 43,250 at the top (plan, section Size) | R28, R30 |
