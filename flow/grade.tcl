@@ -93,7 +93,7 @@ foreach path $needed {
     }
 }
 
-# Derates by corner: SS carries aging (1.05) on top of the voltage margin (1.07).
+# Derates by corner: SS carries the 7% aging derate (1.07) on top of the 5% OCV (1.05).
 # The SRAMs have a typical view only, so they take 10% more at every corner.
 set derates [dict create \
     slow    {late 1.1235 early 0.95} \

@@ -12,7 +12,7 @@ module rme_reset_ctrl (
   input  logic       cfg_arrived,
   // core domain
   output logic       core_rst,
-  output logic       core_rst_next,
+  output logic       port_close,
   output logic       core_rst_n,
   output logic       cross_rst,
   output logic       cores_ready,
@@ -72,8 +72,9 @@ module rme_reset_ctrl (
     end
   end
 
-  // core_rst_next leads core_rst by a cycle, so ports close before it
-  assign core_rst_next = hold;
+  // The ports close a cycle ahead of core_rst and of cross_rst, which clears
+  // the configuration copy, so no beat is taken with the cleared target.
+  assign port_close = hold | ~presetn_clk;
 
   always_ff @(posedge clk) begin
     core_rst <= hold;

@@ -35,7 +35,7 @@ module rme_top (
 
   // resets
   logic       core_rst;
-  logic       core_rst_next;
+  logic       port_close;
   logic       core_rst_n;
   logic       cross_rst;
   logic       cores_ready;
@@ -55,7 +55,7 @@ module rme_top (
     .core_ready   (core_ready),
     .cfg_arrived  (cfg_arrived),
     .core_rst     (core_rst),
-    .core_rst_next(core_rst_next),
+    .port_close   (port_close),
     .core_rst_n   (core_rst_n),
     .cross_rst    (cross_rst),
     .cores_ready  (cores_ready),
@@ -187,10 +187,10 @@ module rme_top (
     .pcapture(pstatus_capture)
   );
 
-  // ray and load ports close a cycle ahead of the core-domain reset
+  // ray and load ports close a cycle ahead of either reset of the core domain
   logic port_enable;
 
-  assign port_enable = run_ok & ~core_rst_next;
+  assign port_enable = run_ok & ~port_close;
 
   // ray queue and dispatch
   logic         queue_valid;

@@ -30,7 +30,7 @@ module tb_rme_control;
 
   // the control units wired as in rme_top
   logic       core_rst;
-  logic       core_rst_next;
+  logic       port_close;
   logic       core_rst_n;
   logic       cross_rst;
   logic       cores_ready;
