@@ -145,7 +145,11 @@ built from the ``clk`` pin inside the block, so the chip only delivers each
 clock to its pin. Every crossing between the two domains is synchronized
 inside the block and bounded to 740 ps without clock latency, so the chip
 needs no phase relation between ``clk`` and ``pclk`` in ``func``. Both
-clocks must run while either reset is asserted.
+clocks must run while either reset is asserted. Outside the resets either
+clock may stop low: the engine keeps rendering with ``pclk`` stopped between
+APB accesses, and APB accesses complete with ``clk`` stopped, which is
+allowed only while the engine is paused and idle. Status reads then return
+the last copy, and the crossings resume once both clocks run.
 
 Resets
 ------

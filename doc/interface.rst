@@ -16,6 +16,12 @@ Clocks and ports of ``rme_top``
 asynchronous. Every port except the APB group, ``pclk`` and ``presetn`` is
 sampled or launched on the rising edge of ``clk``.
 
+Outside the resets either clock may stop low. With ``pclk`` stopped between
+APB accesses the engine keeps rendering. With ``clk`` stopped, APB accesses
+still complete and status reads return the last copy, and the crossings
+resume once both clocks run. Stop ``clk`` only while the engine is paused and
+idle.
+
 =================  =====  =====  ==================================================
 port               dir    width  meaning
 =================  =====  =====  ==================================================
@@ -99,6 +105,22 @@ bits       field     meaning
 
 Pixels leave in the order in which their rays were accepted on the ray port,
 whichever core rendered them.
+
+Queue and dispatch
+------------------
+
+With dispatch paused the ray port takes 256 rays, and ``ray_ready`` then stays
+low until dispatch takes one. Dispatch sends each ray to a core that holds two
+link credits, taking the cores in the order 0, 1, 2, 3 and skipping a core
+without credits. It starts at core 0 after ``rst_n`` and, after a pause or an
+idle spell, carries on from the core that took the last ray. The choice of core
+shows only in ``SAMPLES0..3`` and ``DROPS0..3``.
+
+A ray is dispatched only when one of the 512 reorder slots is free. A slot is
+freed when its pixel is read from the reorder buffer into the output queue,
+which holds up to five pixels ahead of the pixel port. So at most 517 rays are
+dispatched and not yet sent on the pixel port, and while that port is
+stalled a ``MODEL`` write reaches every ray accepted after those 517.
 
 Rendering
 ---------
@@ -195,8 +217,9 @@ Model load
 
 The host sets ``LOAD_TARGET`` and ``LOAD_ADDR`` over APB, then sends beats on
 the load port. Each beat is written to every core at the current beat index,
-and the index then increases by one. Writing ``LOAD_ADDR`` sets the index
-again, and so does the end of ``rst_n``, which restarts at ``LOAD_ADDR``.
+and the index then increases by one, wrapping from 8191 to 0. Writing
+``LOAD_ADDR`` sets the index again, and so does the end of ``rst_n``, which
+restarts at ``LOAD_ADDR``.
 
 ========  ===========  ======  =================================================
 target    contents     beats   beat index
@@ -215,11 +238,14 @@ Weight word ``k`` (0 to 15) of a model is 64 bytes, read by the MLP in cycle
 * for 40 <= ``b`` < 48: ``w2[k / 4][8 * (k % 4) + (b - 40)]``;
 * for ``b`` >= 48: unused, loaded as 0.
 
-A beat to an index beyond the target's last is accepted and discarded. The
-SRAMs have no write mask, so weight beats are written in pairs: the two
+A beat to an index beyond the target's last is accepted and discarded, and
+so is every beat while ``LOAD_TARGET`` is 3. The index advances either way.
+The SRAMs have no write mask, so weight beats are written in pairs: the two
 quarters of a 32-byte half arrive in order, even quarter first, and the odd
-quarter writes both. An odd quarter that does not follow its even quarter is
-discarded.
+quarter writes both. An odd quarter is paired with the last weight beat
+written before it if that beat is the even quarter of the same half, whatever
+beats of other targets and register writes came between (a write of
+``LOAD_ADDR`` to the odd index included). Otherwise it is discarded.
 
 When beats are accepted
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,8 +260,9 @@ written without changing a pixel:
 * weight beats of the live model: while the engine is paused and idle.
 
 ``load_ready`` is also low during either reset and until the configuration
-has reached the cores after it. An occupancy write also clears the cores'
-cached occupancy word, so a later ray sees the new grid.
+has reached the cores after it. A ray dispatched after a beat is taken sees
+that beat. An occupancy write also clears the cores' cached occupancy word, so
+a later ray sees the new grid.
 
 Registers
 ---------
@@ -286,25 +313,27 @@ synchronized into both domains. Every flop is reset synchronously inside the
 block.
 
 ``rst_n`` alone clears the core domain: the ray queue, dispatch, the reorder
-buffer, all four cores with every ray in flight, the load index and the
-counters. Rays and pixels in flight are lost. The APB registers keep their
-values. When ``rst_n`` ends, the APB side sends its whole configuration again,
-and ``ray_ready`` and ``load_ready`` stay low until all four cores are out of
-reset and the configuration has reached them. While the core domain is in
-reset, as seen from ``pclk``, or until the resent configuration has been
-acknowledged and a fresh status copy has arrived (about five APB accesses), an
-APB access to any register but ``ID`` completes with ``pslverr`` = 1 and has
-no effect. In this window unlisted addresses also give ``pslverr``.
+buffer, all four cores with every ray in flight, the load index, a waiting
+even weight quarter and the counters. Rays and pixels in flight are lost, and
+so are load beats taken at the last two edges at which the load port takes a
+transfer (edges 4 and 5 in the table below). A beat taken earlier is written
+to all four cores. The APB registers keep their values. When ``rst_n`` ends,
+the APB side sends its whole configuration again, and ``ray_ready`` and
+``load_ready`` stay low until all four cores are out of reset and the
+configuration has reached them. While the core domain is in reset, as seen
+from ``pclk``, or until the resent configuration has been acknowledged and a
+fresh status copy has arrived (about five APB accesses), an APB access to any
+register but ``ID`` completes with ``pslverr`` = 1 and has no effect. In this window unlisted addresses also give ``pslverr``.
 
 ``presetn`` alone returns the APB registers to their reset values and clears
 both ends of every crossing between the domains. The core domain's copy of the
 configuration returns to its reset values too, so dispatch pauses, and
 ``ray_ready`` and ``load_ready`` are low until the default configuration has
 arrived again. Rays already in the cores finish, and their pixels leave as
-usual. The ray queue, the load index and the counters keep their contents. An
-access whose setup phase falls while the end of ``presetn`` is still being
-synchronized (up to 4 ``pclk`` cycles after the pin rises) completes with
-``pslverr`` = 1 and has no effect.
+usual. The ray queue, the load index, a waiting even weight quarter and the
+counters keep their contents. An access whose setup phase falls while the end
+of ``presetn`` is still being synchronized (up to 4 ``pclk`` cycles after the
+pin rises) completes with ``pslverr`` = 1 and has no effect.
 
 The status copy is held while the crossing is in reset, because the other
 end may be taking it in that cycle. Until the first copy after ``presetn``
@@ -314,8 +343,21 @@ most 8 ``pclk`` cycles older than the fall and holds no event later than 4
 ``clk`` cycles after it, when the core domain sees the fall. Pixels that
 leave during ``presetn`` are counted, and appear with the first new copy.
 
-``pix_valid`` is 0 during ``rst_n``. No port accepts a transfer while the
-logic behind it is in reset.
+The loaded memories keep their contents through either reset. No port
+accepts a transfer while the logic behind it is in reset. The table gives the
+last rising edge of ``clk`` at which a port can still take a transfer, counting
+the first edge after the pin falls as edge 1, or one edge later where the
+synchronizer takes the fall an edge late. From the next edge on, the port
+takes nothing until the reset has ended and, for the ray and load ports, the
+configuration has arrived.
+
+===========  ======================  ===========================================
+reset        ray and load ports      pixel port
+===========  ======================  ===========================================
+``rst_n``    edge 5                  edge 6; ``pix_valid`` is 0 from then on
+                                     until the reset ends
+``presetn``  edge 4                  not affected
+===========  ======================  ===========================================
 
 ===========  ==============================================================
 reset        minimum length
