@@ -100,6 +100,9 @@ if {[info exists tree_gate_latency] && !$tree_gate_latency} {
 # The tree aims at a share of the clock slew limit (tree_slew_share, 0.8
 # unless the level's config.tcl sets it), for what routing adds.
 set slew_share [expr {[info exists tree_slew_share] ? $tree_slew_share : 0.8}]
+if {[info exists tree_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $tree_buffer_distance
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -max_slew [expr {$slew_share * $clock_slew_limit}] -max_skew $tree_skew -apply_ndr none {*}$tree_options
 

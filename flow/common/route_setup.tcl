@@ -251,9 +251,16 @@ proc eco_round {setup_margin hold_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
   if {$worst_hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    set swap_floor [expr {[info exists ::eco_hold_swap_floor] ? $::eco_hold_swap_floor : $setup_margin}]
+    # a level may try slower flavours before hold buffers (eco_hold_swaps_first)
+    if {[info exists ::eco_hold_swaps_first] && $::eco_hold_swaps_first} {
+      vt_swap hold $hold_margin $swap_floor
+    }
     if {[sta::worst_slack -min] < $hold_margin} {
-      vt_swap hold $hold_margin [expr {[info exists ::eco_hold_swap_floor] ? $::eco_hold_swap_floor : $setup_margin}]
+      repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    }
+    if {[sta::worst_slack -min] < $hold_margin} {
+      vt_swap hold $hold_margin $swap_floor
     }
   }
 

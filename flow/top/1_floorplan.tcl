@@ -229,6 +229,61 @@ foreach pattern $load_fence_registers {
     lappend load_flops [$block findInst [get_full_name $cell]]
   }
 }
+# The gates between load_valid and these registers go with them. Placed by
+# their other inputs, the last gate of in_ready's next value stood 130 um
+# east of its register (R34), and that path missed the budget by 20 ps.
+set fenced {}
+foreach inst $load_flops {
+  dict set fenced [$inst getName] 1
+}
+
+# Returns 1 when a fenced register lies behind the gate, through gates alone.
+proc reaches_fence {inst depth} {
+  if {[dict exists $::fenced [$inst getName]]} {
+    return 1
+  }
+  if {$depth == 0 || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [reaches_fence [$load getInst] [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set gates 0
+set front [[$block findBTerm load_valid] getNet]
+set seen {}
+set queue [list $front]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || ![reaches_fence $inst 8]} {
+      continue
+    }
+    lappend load_flops $inst
+    incr gates
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+}
+puts "load handshake gates fenced with their registers: $gates"
 fence load_ports [list $m [expr {$load_y + $f1}] [expr {$m + $f2}] [expr {$load_y + $f3}]] $load_flops
 
 place_pins -hor_layers M4 -ver_layers {M3 M5}

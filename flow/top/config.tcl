@@ -111,6 +111,7 @@ set eco_port_buffers 1
 # 4 ps would cost the same ports setup at SS (see 17_eco_hold_ff.tcl).
 set eco_hold_margin 7.5
 set eco_ff_hold_margin 4
+set eco_ff_hold_swaps_first 1
 # Where hold buffers can't fit, a slower flavour of a cell on the path may
 # take setup down to this (ps): 4 ps above the 6 ps by which sign-off read
 # the worst setup below the flow
@@ -144,6 +145,11 @@ set core_clock_head BUFx12_ASAP7_75t_L
 # beside its clock gate, and an SRAM whose nearest leaf buffer stands over
 # 25 um from its clock pin gets a second buffer beside the pin.
 set tree_slew_share 0.7
+# The tree's own estimate misses what the routed trunk layers add: spans of
+# 90 to 125 um between tree buffers read 48 to 59 ps at their loads at SS
+# (R33) against the 31.5 ps aimed at. The extracted fit above gives 33 ps at
+# 75 um, so no span of the tree is longer.
+set tree_buffer_distance 75.0
 set gate_root_beside_gate 1
 set sram_sibling_reach 25.0
 set core_clock_offset [env_or PNR_CORE_CLOCK_OFFSET -20]
