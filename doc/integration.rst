@@ -175,7 +175,7 @@ Resets).
        out of reset and configured. During it, and until the resent
        configuration has been acknowledged, an APB access to any register
        but ``ID`` completes with ``pslverr`` = 1 and has no effect.
-     - 4 ``pclk`` cycles (40 ns), both clocks running
+     - 6 ``pclk`` cycles (60 ns), both clocks running
    * - ``presetn``
      - Returns the APB registers and the core domain's copy of them to
        their reset values and clears both ends of every crossing, so
@@ -183,7 +183,7 @@ Resets).
        the default configuration has arrived. Rays already in the cores
        finish and their pixels leave. An access up to 4 ``pclk`` cycles
        after the pin rises completes with ``pslverr`` = 1.
-     - 4 ``pclk`` cycles (40 ns), both clocks running
+     - 6 ``pclk`` cycles (60 ns), both clocks running
 
 In ``func`` each reset pin is bounded to 740 ps from the pin into its
 synchronizers, without clock latency and with no hold check. In ``shift``,

@@ -331,8 +331,10 @@ configuration returns to its reset values too, so dispatch pauses, and
 ``ray_ready`` and ``load_ready`` are low until the default configuration has
 arrived again. Rays already in the cores finish, and their pixels leave as
 usual. The ray queue, the load index, a waiting even weight quarter and the
-counters keep their contents. An access whose setup phase falls while the end
-of ``presetn`` is still being synchronized (up to 4 ``pclk`` cycles after the
+counters keep their contents. A beat still offered on the load port when the
+ports reopen is taken then and written with the default configuration, to
+the hash table at the kept index. An access whose setup phase falls while the
+end of ``presetn`` is still being synchronized (up to 4 ``pclk`` cycles after the
 pin rises) completes with ``pslverr`` = 1 and has no effect.
 
 The status copy is held while the crossing is in reset, because the other
@@ -362,13 +364,18 @@ reset        ray and load ports      pixel port
 ===========  ==============================================================
 reset        minimum length
 ===========  ==============================================================
-``rst_n``    4 ``pclk`` cycles (40 ns), while ``pclk`` and ``clk`` run
-``presetn``  4 ``pclk`` cycles (40 ns), while ``pclk`` and ``clk`` run
+``rst_n``    6 ``pclk`` cycles (60 ns), while ``pclk`` and ``clk`` run
+``presetn``  6 ``pclk`` cycles (60 ns), while ``pclk`` and ``clk`` run
 ===========  ==============================================================
 
-The length covers three synchronizer stages in the slower domain and the
-round trip in which the top sees all four cores enter reset. A reset may start
-in any cycle, in particular in the middle of a transfer between the domains.
+The ``pclk`` end of each crossing is cleared at the fifth ``pclk`` edge after
+the fall (three synchronizer stages, a registered reset and the clearing
+edge), or the sixth where the synchronizer takes the fall late. The ``clk``
+end leaves its reset a few ``clk`` cycles after the rise, so a shorter pulse
+can let it take a stale request from the ``pclk`` end. The length also covers
+the round trip in which the top sees all four cores enter reset. A reset may
+start in any cycle, in particular in the middle of a transfer between the
+domains.
 
 Where requests meet
 -------------------
