@@ -88,7 +88,7 @@
       "+test=zero",
       "+test=slots",
       "+test=first_cycle",
-      "+test=reset_status"
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/interface.rst",

@@ -22,6 +22,8 @@ module rme_tb;
   localparam int BATCH_LIMIT = 20000;
   localparam int BLANK_RAYS = 256;
   localparam int BLANKS_PER_RAY = 8;
+  localparam real PCLK_NOMINAL = 10.0;
+  localparam int MIN_RESET_CYCLES = 6;
 
   // run settings
   string test_name;
@@ -467,6 +469,7 @@ module rme_tb;
   int load_source = SOURCE_HASH;
   int load_position = 0;
   int load_gap_pct = 0;
+  logic load_invert = 1'b0;
   longint loads_accepted = 0;
   longint load_accept_cycle = 0;
   logic [31:0] load_random = 32'h3;
@@ -501,7 +504,7 @@ module rme_tb;
       load_random = next_random(load_random);
       if (load_todo > 0 && int'(load_random % 100) >= load_gap_pct) begin
         load_valid = 1'b1;
-        load_data = beat_of(load_source, load_position);
+        load_data = beat_of(load_source, load_position) ^ {128{load_invert}};
         load_position = load_position + 1;
         load_todo = load_todo - 1;
       end else begin
@@ -744,11 +747,28 @@ module rme_tb;
     #(random_below(1000) * 0.001 * clk_period);
   endtask
 
+  // Shortest pulse of either reset. A pclk period below the nominal one
+  // still gets a pulse of the nominal length.
+  function automatic real reset_minimum();
+    real length;
+    length = MIN_RESET_CYCLES * pclk_period + 0.001;
+    return (length < MIN_RESET_CYCLES * PCLK_NOMINAL) ? MIN_RESET_CYCLES * PCLK_NOMINAL : length;
+  endfunction
+
+  // rest of the shortest pulse after a fall at fall_time
+  task automatic hold_reset(input real fall_time, input real extra_cycles = 0.0);
+    real rise_time;
+    rise_time = fall_time + reset_minimum() + extra_cycles * pclk_period;
+    if (rise_time > $realtime) begin
+      #(rise_time - $realtime);
+    end
+  endtask
+
   task automatic power_on();
     rst_n = 1'b0;
     presetn = 1'b0;
     reset_shadow();
-    #(6.0 * pclk_period);
+    #(reset_minimum());
     random_delay();
     presetn = 1'b1;
     #(random_below(20) * 0.5);
@@ -944,10 +964,12 @@ module rme_tb;
   // two clk edges of its fall. test_mode returns to 0 only once every
   // synchronizer stage holds 1 again, so that no second reset follows.
   task automatic test_mode_reset();
+    real fall_time;
     test_mode = 1'b1;
     @(posedge clk);
     #(0.3 * clk_period);
     rst_n = 1'b0;
+    fall_time = $realtime;
     $display("cycle %0d: rst_n asserted in test mode with %0d rays outstanding", cycle, queue_tail - queue_head);
     repeat (2) @(posedge clk);
     #(0.3 * clk_period);
@@ -961,7 +983,7 @@ module rme_tb;
       report_error($sformatf("ray_ready %b, load_ready %b, pix_valid %b three clk edges after rst_n fell in test mode",
                              ray_ready, load_ready, pix_valid));
     end
-    wait_pclk(5);
+    hold_reset(fall_time);
     random_delay();
     rst_n = 1'b1;
     wait_pclk(5);
@@ -1060,7 +1082,7 @@ module rme_tb;
     random_delay();
     presetn = 1'b0;
     $display("cycle %0d: presetn asserted", cycle);
-    wait_pclk(6);
+    hold_reset($realtime);
     random_delay();
     presetn = 1'b1;
 
@@ -1088,6 +1110,80 @@ module rme_tb;
     set_run(1'b1);
     wait_done();
     check_counters();
+
+    // status reads after eight more pulses
+    status_pulses();
+  endtask
+
+  // status reads right after presetn alone
+  localparam int STATUS_PULSES = 8;
+
+  // pixels received by the end of a clk cycle, from the record of receive_pixel
+  function automatic longint pixels_by(input longint when);
+    longint count;
+    count = pixels_since_reset;
+    while (count > 0 && pixel_cycle[count] > when) begin
+      count--;
+    end
+    return count;
+  endfunction
+
+  // The first read after presetn returns the copy from when presetn fell,
+  // and a read from 8 pclk cycles after the pin rises a fresh one.
+  task automatic status_pulses();
+    logic [31:0] value;
+    logic error;
+    longint fall_cycle;
+    longint rise_cycle;
+    longint start_cycle;
+    longint pclk_cycles;
+    longint low;
+    longint high;
+
+    pix_mode = PIX_ALWAYS;
+    send_rays(0, 1280, EXPECT_MODEL0);
+    pclk_cycles = longint'($ceil(8.0 * pclk_period / clk_period));
+
+    for (int pulse = 0; pulse < STATUS_PULSES; pulse++) begin
+      wait_pixels(10);
+      random_delay();
+      presetn = 1'b0;
+      fall_cycle = cycle;
+      hold_reset($realtime, pulse % 4);
+      random_delay();
+      presetn = 1'b1;
+      rise_cycle = cycle;
+
+      // first access that the reset allows
+      wait_pclk(4);
+      apb_access(1'b0, ADDR_PIXEL_COUNT, 32'h0, value, error);
+      low = pixels_by(fall_cycle - pclk_cycles);
+      high = pixels_by(fall_cycle + 4);
+      if (error) begin
+        report_error("pslverr on the first read of PIXEL_COUNT after presetn");
+      end else if (value < low || value > high) begin
+        report_error($sformatf("PIXEL_COUNT reads %0d after presetn, expected %0d to %0d as when it fell",
+                               value, low, high));
+      end
+
+      // fresh copy
+      while (cycle < rise_cycle + pclk_cycles) begin
+        wait_pclk(1);
+      end
+      start_cycle = cycle;
+      apb_access(1'b0, ADDR_PIXEL_COUNT, 32'h0, value, error);
+      low = pixels_by(start_cycle - pclk_cycles);
+      if (error || value < low || value > pixels_since_reset) begin
+        report_error($sformatf("PIXEL_COUNT reads %0d (pslverr %b) 8 pclk cycles after presetn, expected %0d to %0d",
+                               value, error, low, pixels_since_reset));
+      end
+      $display("cycle %0d: presetn pulse %0d, PIXEL_COUNT %0d to %0d", cycle, pulse, value, pixels_since_reset);
+
+      configure(case_step, 1'b0);
+      set_run(1'b1);
+    end
+    wait_done();
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1110,10 +1206,7 @@ module rme_tb;
     wait_clk(random_below(100));
 
     new_step = shadow[2][3:0] ^ 4'h1;
-    length = 4.0 * pclk_period + 0.001;
-    if (length < 40.0) begin
-      length = 40.0;
-    end
+    length = reset_minimum();
     @(posedge pclk);
     fork
       apb_access(1'b1, ADDR_STEP, {28'h0, new_step}, rdata, error);
@@ -1518,7 +1611,7 @@ module rme_tb;
     stop_rays();
     random_delay();
     rst_n = 1'b0;
-    wait_pclk(6);
+    hold_reset($realtime);
     rst_n = 1'b1;
     wait_config(1'b1);
     check_registers();
@@ -1763,84 +1856,6 @@ module rme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // reset_status: status reads right after presetn alone
-
-  localparam int STATUS_PULSES = 8;
-
-  // pixels received by the end of a clk cycle, from the record of receive_pixel
-  function automatic longint pixels_by(input longint when);
-    longint count;
-    count = pixels_since_reset;
-    while (count > 0 && pixel_cycle[count] > when) begin
-      count--;
-    end
-    return count;
-  endfunction
-
-  // The first read after presetn returns the copy from when presetn fell,
-  // and a read from 8 pclk cycles after the pin rises a fresh one.
-  task automatic test_reset_status();
-    logic [31:0] value;
-    logic error;
-    longint fall_cycle;
-    longint rise_cycle;
-    longint start_cycle;
-    longint pclk_cycles;
-    longint low;
-    longint high;
-
-    read_case("basic", 1'b0);
-    power_on();
-    load_all();
-    configure(case_step, 1'b0);
-    set_run(1'b1);
-    pix_mode = PIX_ALWAYS;
-    send_rays(0, 1280, EXPECT_MODEL0);
-    pclk_cycles = longint'($ceil(8.0 * pclk_period / clk_period));
-
-    for (int pulse = 0; pulse < STATUS_PULSES; pulse++) begin
-      wait_pixels(10);
-      random_delay();
-      presetn = 1'b0;
-      fall_cycle = cycle;
-      wait_pclk(4 + pulse % 4);
-      random_delay();
-      presetn = 1'b1;
-      rise_cycle = cycle;
-
-      // first access that the reset allows
-      wait_pclk(4);
-      apb_access(1'b0, ADDR_PIXEL_COUNT, 32'h0, value, error);
-      low = pixels_by(fall_cycle - pclk_cycles);
-      high = pixels_by(fall_cycle + 4);
-      if (error) begin
-        report_error("pslverr on the first read of PIXEL_COUNT after presetn");
-      end else if (value < low || value > high) begin
-        report_error($sformatf("PIXEL_COUNT reads %0d after presetn, expected %0d to %0d as when it fell",
-                               value, low, high));
-      end
-
-      // fresh copy
-      while (cycle < rise_cycle + pclk_cycles) begin
-        wait_pclk(1);
-      end
-      start_cycle = cycle;
-      apb_access(1'b0, ADDR_PIXEL_COUNT, 32'h0, value, error);
-      low = pixels_by(start_cycle - pclk_cycles);
-      if (error || value < low || value > pixels_since_reset) begin
-        report_error($sformatf("PIXEL_COUNT reads %0d (pslverr %b) 8 pclk cycles after presetn, expected %0d to %0d",
-                               value, error, low, pixels_since_reset));
-      end
-      $display("cycle %0d: presetn pulse %0d, PIXEL_COUNT %0d to %0d", cycle, pulse, value, pixels_since_reset);
-
-      configure(case_step, 1'b0);
-      set_run(1'b1);
-    end
-    wait_done();
-    check_counters();
-  endtask
-
-  // ---------------------------------------------------------------------------
   // first_cycle: transfers in the first cycle after each reset
 
   localparam int LEVEL0_BEATS = 32;
@@ -1871,6 +1886,7 @@ module rme_tb;
 
   task automatic test_first_cycle();
     longint loads_before;
+    real fall_time;
 
     read_case("basic", 1'b0);
 
@@ -1891,10 +1907,11 @@ module rme_tb;
     settle();
     random_delay();
     rst_n = 1'b0;
+    fall_time = $realtime;
     wait_clk(2 * GRACE);
     loads_before = loads_accepted;
     arm_first_cycle(LEVEL0_BEATS);
-    wait_pclk(5);
+    hold_reset(fall_time);
     random_delay();
     rst_n = 1'b1;
     wait_config(1'b1);
@@ -1910,16 +1927,263 @@ module rme_tb;
     settle();
     random_delay();
     presetn = 1'b0;
+    fall_time = $realtime;
     wait_clk(2 * GRACE);
     loads_before = loads_accepted;
     arm_first_cycle(LEVEL0_BEATS);
-    wait_pclk(5);
+    hold_reset(fall_time);
     random_delay();
     presetn = 1'b1;
     wait_pclk(4);
     check_registers();
     wait_first_hash(loads_before, LEVEL0_BEATS);
     first_cycle_render();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_ports: ray and load transfers around falls of presetn
+
+  localparam int FALLS_HASH = 12;
+  localparam int FALLS_OCC = 10;
+  localparam int FALLS_WEIGHT = 10;
+  localparam int LAST_OPEN_EDGE = 4;
+  localparam int RAYS_PER_FALL = 7;
+  localparam int STOP_EDGE = 10;
+  localparam int REOPEN_LIMIT = 5000;
+
+  // ray and load transfers, by the number of the clk edge that takes them
+  logic port_watch = 1'b0;
+  longint ray_edges [$];
+  longint load_edges [$];
+
+  // values at a falling edge are those that the next rising edge samples
+  always @(negedge clk) begin : port_monitor
+    if (port_watch && ports_live) begin
+      if (ray_valid && ray_ready) begin
+        ray_edges.push_back(cycle + 1);
+      end
+      if (load_valid && load_ready) begin
+        load_edges.push_back(cycle + 1);
+      end
+    end
+  end
+
+  int falls_done = 0;
+  int falls_total = 0;
+  int fall_phase_offset = 0;
+  int late_falls [2] = '{0, 0};
+  int early_falls [2] = '{0, 0};
+  int edge_worst [2] = '{-1000, -1000};
+  string port_names [2] = '{"ray", "load"};
+  int hash_repairs [$];
+
+  // Gives the edge of the last transfer before the rise, counted from the
+  // first rising edge after the fall, and the first transfer after the rise
+  // in cycles. A transfer after LAST_OPEN_EDGE is an error, and so is one
+  // within 2 pclk cycles of the rise (closed_cycle), because the APB side is
+  // still in reset then and cannot have sent the default configuration.
+  task automatic judge_port(input int port, input longint edges [$], input longint fall_cycle,
+                            input longint rise_cycle, input longint closed_cycle, output int last,
+                            output longint reopen);
+    int late;
+    last = -1000;
+    reopen = -1;
+    late = 0;
+    foreach (edges[i]) begin
+      if (edges[i] <= rise_cycle) begin
+        last = int'(edges[i] - fall_cycle);
+        if (last > LAST_OPEN_EDGE) begin
+          late++;
+        end
+      end else if (reopen < 0) begin
+        reopen = edges[i] - rise_cycle;
+      end
+    end
+    if (last > edge_worst[port]) begin
+      edge_worst[port] = last;
+    end
+
+    if (late > 0) begin
+      if (late_falls[port] == 0) begin
+        report_error($sformatf("%s port: %0d transfers after edge %0d of the fall of presetn, the last at edge %0d",
+                               port_names[port], late, LAST_OPEN_EDGE, last));
+      end
+      late_falls[port]++;
+    end
+    if (reopen >= 0 && rise_cycle + reopen <= closed_cycle) begin
+      if (early_falls[port] == 0) begin
+        report_error($sformatf("%s port: a transfer %0d cycles after presetn rose, within 2 pclk cycles (%0d cycles)",
+                               port_names[port], reopen, closed_cycle - rise_cycle));
+      end
+      early_falls[port]++;
+    end
+  endtask
+
+  // One fall of presetn, the shortest pulse or a quarter or half pclk cycle
+  // longer, in a stream of beats of one target, with rays on offer from the
+  // first edge after it. Gives the beat to go on from.
+  task automatic port_fall(input int target, output int resume);
+    real clk_fraction;
+    real pclk_fraction;
+    real clk_edge_time;
+    real fall_time;
+    real pclk_position;
+    real length;
+    longint fall_cycle;
+    longint rise_cycle;
+    longint closed_cycle;
+    longint ray_reopen;
+    longint load_reopen;
+    int ray_last;
+    int load_last;
+    int held;
+    int index;
+
+    // falls spread over both clock periods, never within 10% of a clk edge
+    index = falls_done;
+    falls_done++;
+    clk_fraction = 0.1 + 0.8 * ((index * 7 + fall_phase_offset) % falls_total + 0.5) / falls_total;
+    pclk_fraction = ((index * 11 + fall_phase_offset) % falls_total + 0.5) / falls_total;
+    length = reset_minimum() + (index % 3) * 0.25 * pclk_period;
+
+    @(posedge pclk);
+    #(pclk_fraction * pclk_period);
+    @(posedge clk);
+    clk_edge_time = $realtime;
+    #(0.05 * clk_period);
+    ray_edges.delete();
+    load_edges.delete();
+    send_rays(ray_next, RAYS_PER_FALL, EXPECT_MODEL0);
+    #(clk_edge_time + clk_fraction * clk_period - $realtime);
+    fall_time = $realtime;
+    presetn = 1'b0;
+    fall_cycle = cycle;
+
+    // no new beat once the ports must be closed, so only the one on offer waits
+    while (cycle < fall_cycle + STOP_EDGE) begin
+      @(posedge clk);
+    end
+    #(0.1 * clk_period);
+    load_todo = 0;
+    held = load_valid ? load_position - 1 : -1;
+
+    #(fall_time + length - $realtime);
+    presetn = 1'b1;
+    rise_cycle = cycle;
+    #(2.0 * pclk_period);
+    closed_cycle = cycle;
+
+    // the ray and the beat on offer go in with the default configuration
+    while (ray_todo > 0 || ray_valid || load_valid) begin
+      @(posedge clk);
+      if (cycle - rise_cycle > REOPEN_LIMIT) begin
+        finish_fail($sformatf("ports still closed %0d cycles after presetn rose (ray_valid %b, load_valid %b)",
+                              REOPEN_LIMIT, ray_valid, load_valid));
+      end
+    end
+    @(negedge clk);
+
+    judge_port(0, ray_edges, fall_cycle, rise_cycle, closed_cycle, ray_last, ray_reopen);
+    judge_port(1, load_edges, fall_cycle, rise_cycle, closed_cycle, load_last, load_reopen);
+    pclk_position = (fall_time - pclk_phase) / pclk_period;
+    $display("INFO fall %0d of presetn at %0.2f of a clk cycle and %0.2f of a pclk cycle, %0.1f ns low: %s", index,
+             (fall_time - clk_edge_time) / clk_period, pclk_position - $floor(pclk_position), length,
+             $sformatf("last ray at edge %0d, last beat at edge %0d, first ray and beat %0d and %0d cycles after the rise",
+                       ray_last, load_last, ray_reopen, load_reopen));
+
+    // The held beat went to the current index of target 0. For the hash
+    // table that is its own place, otherwise the hash word is restored later.
+    resume = load_position;
+    if (held >= 0) begin
+      if (target == TARGET_HASH) begin
+        resume = held + 1;
+      end else begin
+        hash_repairs.push_back(held);
+        resume = held;
+      end
+    end
+
+    // weight quarters go in pairs from an even one
+    if (target == TARGET_WEIGHT) begin
+      resume = resume & ~1;
+    end
+    wait_config();
+  endtask
+
+  // All beats of a target from the case, with falls spread over the stream
+  task automatic stream_with_falls(input int target, input int source, input int beats, input int falls);
+    int resume;
+    int spacing;
+    longint start;
+    spacing = beats / (falls + 1);
+    start_load(target, 0, source, 0, beats);
+    for (int fall = 0; fall < falls; fall++) begin
+      start = cycle;
+      while (load_position < (fall + 1) * spacing) begin
+        @(posedge clk);
+        if (cycle - start > 20 * beats) begin
+          finish_fail($sformatf("load stalled at beat %0d of target %0d", load_position, target));
+        end
+      end
+      port_fall(target, resume);
+      start_load(target, resume, source, resume, beats - resume);
+    end
+    start = cycle;
+    while (load_todo > 0 || load_valid) begin
+      @(posedge clk);
+      if (cycle - start > 20 * beats) begin
+        finish_fail($sformatf("load stalled at beat %0d of target %0d", load_position, target));
+      end
+    end
+    $display("cycle %0d: %0d beats of target %0d with %0d falls of presetn", cycle, beats, target, falls);
+  endtask
+
+  // Every memory holds the inverse of the case first. The case's beats then
+  // go in across falls of presetn, the hash table first, so that a wrong write
+  // of a later target to the hash table stays, and a full render of both
+  // models shows every lost or misplaced beat.
+  task automatic test_reset_ports();
+    read_case("basic", 1'b0);
+    power_on();
+    load_invert = 1'b1;
+    load_all();
+    load_invert = 1'b0;
+
+    falls_total = FALLS_HASH + FALLS_OCC + FALLS_WEIGHT;
+    fall_phase_offset = random_below(falls_total);
+    pix_mode = PIX_ALWAYS;
+    port_watch = 1'b1;
+    stream_with_falls(TARGET_HASH, SOURCE_HASH, HASH_BEATS, FALLS_HASH);
+    stream_with_falls(TARGET_OCC, SOURCE_OCC, OCC_BEATS, FALLS_OCC);
+    stream_with_falls(TARGET_WEIGHT, SOURCE_WEIGHT, WEIGHT_BEATS, FALLS_WEIGHT);
+    port_watch = 1'b0;
+
+    $display("INFO last transfer after a fall of presetn at edge %0d (ray port %0d, load port %0d)",
+             (edge_worst[0] > edge_worst[1]) ? edge_worst[0] : edge_worst[1], edge_worst[0], edge_worst[1]);
+    for (int port = 0; port < 2; port++) begin
+      if (late_falls[port] > 0 || early_falls[port] > 0) begin
+        report_error($sformatf("%s port: transfers after edge %0d in %0d of %0d falls, within 2 pclk cycles of the rise in %0d",
+                               port_names[port], LAST_OPEN_EDGE, late_falls[port], falls_total, early_falls[port]));
+      end
+    end
+
+    // hash words that held beats went to
+    foreach (hash_repairs[i]) begin
+      load_beats(TARGET_HASH, hash_repairs[i], SOURCE_HASH, hash_repairs[i], 1);
+    end
+
+    // the rays taken across the falls, then the whole case with each model
+    $display("cycle %0d: %0d rays wait in the queue", cycle, queue_tail - queue_head);
+    configure(case_step, 1'b0);
+    set_run(1'b1);
+    wait_done();
+    send_rays(0, case_n, EXPECT_MODEL0);
+    wait_done();
+    write_reg(ADDR_MODEL, 32'h1);
+    settle();
+    send_rays(0, case_n, EXPECT_MODEL1);
+    wait_done();
     check_counters();
   endtask
 
@@ -1944,7 +2208,7 @@ module rme_tb;
     // pclk phase and period offset differ from run to run
     test_random = text_hash(test_name) ^ seed;
     pclk_phase = random_below(10000) * 0.001;
-    pclk_period = 10.0 + (random_below(101) - 50) * 0.001;
+    pclk_period = PCLK_NOMINAL + (random_below(101) - 50) * 0.001;
     ray_random = text_hash({test_name, "ray"}) ^ seed;
     pix_random = text_hash({test_name, "pix"}) ^ seed;
     load_random = text_hash({test_name, "load"}) ^ seed;
@@ -1972,8 +2236,8 @@ module rme_tb;
       "zero": test_zero();
       "slots": test_slots();
       "drops": test_drops();
-      "reset_status": test_reset_status();
       "first_cycle": test_first_cycle();
+      "reset_ports": test_reset_ports();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
 
