@@ -43,7 +43,9 @@ case; ``runs/`` and the README say whether it passes.
        APB side resends its configuration when ``rst_n`` ends; an access
        during ``rst_n`` ends with ``pslverr``.
      - ``reset_clk`` (twice, different histories, access during reset, first
-       access after), ``reset_apb``
+       access after), ``reset_apb``, ``reset_ports`` (``presetn`` at the
+       minimum length, which lets both ends be in reset together, with
+       transfers on both ports)
    * - DR-4
      - Top links over the north cores on M7 cannot be repeated and break the
        slew limit.

@@ -218,6 +218,12 @@ review or a failing test. Those made since, each with its reason:
   direction shifts to -1 and marched up to 65,536 positions, holding its
   slot and the pixels behind it). This bounds every ray to 512 positions and
   adds a few gates at the stepper's prefetch register; the outline stays.
+- the ray and load ports close as soon as the core domain sees ``presetn``
+  fall, a cycle before the configuration copy is cleared (a report: after
+  ``presetn`` alone the ports stayed open for two cycles with the cleared
+  copy, so two load beats went to the hash table at the current index and
+  rays were taken during the reset). This adds one gate at the top; the core
+  is unchanged.
 
 Size
 ^^^^
