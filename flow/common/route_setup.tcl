@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 lappend stages 9_cts 10_cts_repair 11_shift_hold 12_route_global 13_route_detail 14_fill 15_eco 16_eco_shift \
-  17_eco_hold_ff 18_eco_slew 19_route_repair
+  17_eco_hold_ff 18_eco_slew 19_route_repair 20_eco_window
 
 # Behind the tree the SDC takes the port budgets from the registers' mean
 # clock arrival, so every step after it reads the SDC in that form.

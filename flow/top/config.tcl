@@ -119,6 +119,9 @@ set eco_hold_swap_floor 10
 # Each round ends with faster flavours on the paths that its routed wires
 # left short of the setup margin (the last round had left +2.2 ps)
 set eco_setup_flavours 1
+# ... and a last round that widens the window between setup and hold on the
+# worst hold path (flow/common/20_eco_window.tcl)
+set window_eco 1
 
 # The cores' own clock trunk (flow/top/core_clock.tcl): from the port on the
 # west edge along the channel between the rows for the south cores, and up
