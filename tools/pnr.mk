@@ -20,7 +20,7 @@ RUN_STAGE := $(PNR_ROOT)/tools/run_stage.sh
 PNR_STAGES := 1_floorplan 2_taps 3_pdn 4_scan_swap 5_place_global 6_scan_stitch 7_repair 8_place_detail
 PNR_COMMON := $(PNR_ROOT)/flow/common/setup.tcl $(PNR_ROOT)/flow/common/macros.tcl
 ROUTE_STAGES := 9_cts 10_cts_repair 11_shift_hold 12_route_global 13_route_detail 14_fill 15_eco 16_eco_shift \
-  17_eco_hold_ff 18_eco_slew 19_route_repair
+  17_eco_hold_ff 18_eco_slew 19_route_repair 20_eco_window
 ROUTE_COMMON := $(PNR_COMMON) $(PNR_ROOT)/flow/common/route_setup.tcl $(PNR_ROOT)/flow/common/trunk_check.tcl \
   $(PNR_ROOT)/tools/route_hooks.tcl
 # One thread count for every stage: results repeat only at a fixed count.
@@ -56,7 +56,7 @@ check-floorplan-$(2): $$($(1)_FINAL)
 # clock tree, routing, fill and the ECO round
 $$($(1)_DIR)/9_cts.odb: $$(call content,$$($(1)_FINAL) $(PNR_ROOT)/flow/common/9_cts.tcl $(ROUTE_COMMON) $(4))
 	$(RUN_STAGE) $(1) 9_cts
-$(foreach pair,$(join $(wordlist 1,10,$(ROUTE_STAGES)),$(addprefix :,$(wordlist 2,11,$(ROUTE_STAGES)))),
+$(foreach pair,$(join $(wordlist 1,11,$(ROUTE_STAGES)),$(addprefix :,$(wordlist 2,12,$(ROUTE_STAGES)))),
 $$($(1)_DIR)/$(word 2,$(subst :, ,$(pair))).odb: $$(call content,$$($(1)_DIR)/$(word 1,$(subst :, ,$(pair))).odb $(PNR_ROOT)/flow/common/$(word 2,$(subst :, ,$(pair))).tcl $(ROUTE_COMMON))
 	$(RUN_STAGE) $(1) $(word 2,$(subst :, ,$(pair)))
 )
