@@ -131,18 +131,18 @@ BUMP_LEFS := build/rme_core/views/rme_core.lef $(FLOW_HOME)/platforms/asap7/lef/
 bump-sources: build/rme_top/pnr/final.def flow/top/bump_sources.py
 	python3 flow/top/bump_sources.py $< signoff/rme_top.bumps.toml --lef $(BUMP_LEFS)
 
-# Every level from a clean checkout to GDS, the sign-off command on both
-# levels side by side, then the own checks on their files. Each runs to its
-# end, and any failure fails the target.
-SIGNOFF_CORE_JOBS ?= 4
+# Every level from a clean checkout to GDS, the sign-off command on the core
+# and then on the top, then the own checks on their files. Each runs to its
+# end, and any failure fails the target. The top waits for the core because
+# its power, IR and levels checks read the core's report: run side by side,
+# the top reached them 44 minutes in, before the core's run had ended (R37).
+SIGNOFF_CORE_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 8
-# the own checks run once both levels are done, so more sessions fit
 SIGNOFF_CHECK_JOBS ?= 6
 signoff: gds-core gds-top
 	@mkdir -p build/signoff
-	signoff run signoff/rme_core.toml -j $(SIGNOFF_CORE_JOBS) > build/signoff/rme_core.log 2>&1 & core=$$!; \
-	signoff run signoff/rme_top.toml -j $(SIGNOFF_TOP_JOBS) > build/signoff/rme_top.log 2>&1 & top=$$!; \
-	wait $$core; core_status=$$?; wait $$top; top_status=$$?; \
+	signoff run signoff/rme_core.toml -j $(SIGNOFF_CORE_JOBS) > build/signoff/rme_core.log 2>&1; core_status=$$?; \
+	signoff run signoff/rme_top.toml -j $(SIGNOFF_TOP_JOBS) > build/signoff/rme_top.log 2>&1; top_status=$$?; \
 	tail -3 build/signoff/rme_core.log build/signoff/rme_top.log; \
 	$(MAKE) own-checks CHECK_JOBS=$(SIGNOFF_CHECK_JOBS); own_status=$$?; \
 	echo "sign-off: rme_core exit $$core_status, rme_top exit $$top_status, own checks exit $$own_status"; \
