@@ -17,7 +17,7 @@ rme_core,wire_length_um,547156
 rme_top,bench_cycles,182241
 rme_top,bench_dropped_samples,1
 rme_top,bench_sample_rate_pct,97
-rme_top,cell_area_um2,6302.53
+rme_top,cell_area_um2,6390.59
 rme_top,core_area_um2,351454
 rme_top,die_area_um2,352736
 rme_top,excepted_endpoints,1456
@@ -25,8 +25,8 @@ rme_top,exceptions,16
 rme_top,hold_slack_ns,0.007508
 rme_top,max_delays_ns,0.74
 rme_top,period_ns,0.7407
-rme_top,power_mw,566.724
+rme_top,power_mw,566.984
 rme_top,setup_slack_ns,0.003172
-rme_top,synth_cells,19098
+rme_top,synth_cells,19026
 rme_top,timed_endpoints,32324
-rme_top,wire_length_um,460398
+rme_top,wire_length_um,447504
