@@ -352,3 +352,53 @@ file.
      - top M4.W.3 alone
      - n/a
      - ``r32_top_drc_again.rst``
+   * - R33
+     - top
+     - the RTL that closes the ports on presetn, first run, stopped after routing: setup miss on ``load_valid`` to ``in_ready``, 4 clock pins over 45 ps after the slew ECO
+     - -35.8
+     - -35.8
+     - +5.9
+     - n/a
+     - 0 (router)
+     - n/a
+     - ``r33_top_port_close.rst``
+   * - R34
+     - top
+     - tree spans of at most 75 um: no clock pin over 45 ps; the OR of ``in_ready``'s next value 130 um from its register
+     - -19.6
+     - -75.8
+     - +7.6
+     - n/a
+     - 0 (router)
+     - n/a
+     - ``r33_top_port_close.rst``
+   * - R35
+     - top
+     - the ``load_valid`` gates fenced with the handshake registers; the FF hold round's buffers cost 28.7 ps of setup at SS
+     - -17.9
+     - -21.9
+     - +4.2 (FF)
+     - n/a
+     - 0 (router)
+     - n/a
+     - ``r33_top_port_close.rst``
+   * - R36
+     - top
+     - slower flavours before hold buffers at FF; the command's timing group reads -5.7 ps of hold at SS on ``in_ready``
+     - +1.5
+     - 0
+     - +0.3 (SS)
+     - n/a
+     - 0 (router)
+     - n/a
+     - ``r33_top_port_close.rst``
+   * - R37
+     - both
+     - make signoff on R36's layout: core SIGNOFF PASS; top SIGNOFF FAIL on hold (-5.7 ps at SS, ``in_ready``), on power, IR and levels (the core's report not yet written) and on the record
+     - core +1.6, top +4.3 (sign-off)
+     - 0
+     - core +8.6 (FF), top -5.7 (SS) (sign-off)
+     - n/a
+     - 0 (router, both); top M4.W.3 alone
+     - core 13,175; top 6,391
+     - ``r37_port_close_signoff.rst``
