@@ -320,8 +320,12 @@ the own check on sign-off's parasitics, and gives that net's driver one
 size more; that BUFx8 became a BUFx12f, and no clock pin stays over the
 limit (worst 44.8 ps, run R29). The ECO takes no margin below 45 ps: with
 5%, stronger drivers high in the tree moved the port budgets' reference
-register and cost 8 ps of setup (run R29). The delay cells that even out the
-four pins' arrival are measured against one latest pin chosen once, since a
+register and cost 8 ps of setup (run R29). The tree builder's own estimate
+reads the trunk layers as faster than they route, so at the top it takes
+no span between tree buffers longer than the repeaters' 75 um: spans of 90
+to 125 um read 48 to 59 ps once routed (run R33), and with the cap no clock
+pin is over the limit after the slew ECO (worst 42.0 ps, run R38). The
+delay cells that even out the four pins' arrival are measured against one latest pin chosen once, since a
 latest pin taken anew each round let two pins a cell apart take cells in
 turn (run R27).
 
@@ -337,8 +341,18 @@ A port's budget counts from the mean register arrival, so each port path
 bears the gap between late and early derates over the whole latency, about
 105 ps at SS, on its setup and its hold side. Port paths are therefore kept
 short: the load path's handshake registers are fenced beside ``load_valid``
-and ``load_ready``, and the last ECO round at FF aims at only 4 ps of hold,
-since 5 ps took the ray inputs past their setup budget.
+and ``load_ready`` with the gates between them and the pin, and the last ECO
+round at FF aims at only 4 ps of hold, since 5 ps took the ray inputs past
+their setup budget. At FF that round takes a slower flavour before it adds
+a hold buffer, because one BUFx2 on ``load_valid`` to ``in_ready`` cost
+28.7 ps of setup at SS for 1.3 ps of hold (run R35). What remains of the
+window on such a path is a few ps, which cell changes cannot widen by
+much: a last round (``20_eco_window``) tries the sizes and flavours of each
+cell on the worst hold path, register included, and keeps what raises the
+lesser of the two margins. On the top of run R38 it made the handshake's
+register an SDFHx4 and its port buffer a hold buffer. Sign-off then read
+that path at +3.6 ps of setup at SS, and its hold, -5.7 ps before (run R37),
+above the level's worst of +6.7 ps.
 
 The ECO rounds judge a layout on the router's own extraction, which has no
 coupling capacitance and reads the top's clock latency 13 to 16 ps short.

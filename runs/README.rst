@@ -402,3 +402,13 @@ file.
      - 0 (router, both); top M4.W.3 alone
      - core 13,175; top 6,391
      - ``r37_port_close_signoff.rst``
+   * - R38
+     - both
+     - the window ECO round on the top; make signoff from a clean clone of 4d89079 (the top's sign-off again alone after the kernel stopped it for memory): core SIGNOFF PASS, top SIGNOFF OPEN on drc's tool row alone, every own check passes
+     - core +1.6, top +3.6 (sign-off)
+     - 0
+     - core +8.6, top +3.8 (sign-off, FF)
+     - n/a
+     - 0 (router, both); core 0 (deck); top M4.W.3 alone
+     - core 13,175; top 6,391
+     - ``r38_window_eco_signoff.rst``
