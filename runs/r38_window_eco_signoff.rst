@@ -151,5 +151,5 @@ All nine pass on R38's files. Each ran by itself in the clone:
 
 The clock slew and skew checks read the top's parasitics once the sign-off
 run had written them, and flat timing its timing sessions' SDC; the IR sum
-and the drc stand-in ran after the top's report. ``make views`` was not run
-in this session on R38's files.
+and the drc stand-in ran after the top's report. ``make views`` then wrote
+every hand-off view of both levels (exit 0).

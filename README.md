@@ -31,7 +31,8 @@ checks ran one by one beside it as their inputs appeared.
   `check-drc-inner-memories` stands in for that rule and passes (every
   marker lies on such a pin). No via pad tried on the design's side is
   clean both alone and on the memories' bars (R29).
-- Every own check passes on R38's files.
+- Every own check passes on R38's files, and `make views` then wrote the
+  hand-off views of both levels (exit 0).
 
 The commits after `4d89079` change the sign-off target of the Makefile
 (the core's run now ends before the top's starts, because the top's power,
@@ -52,12 +53,10 @@ APB accesses while an earlier write is still crossing can leave the load
 index unchanged: the configuration crossing merges them, and the toggle
 that marks an address write flips twice (a probe of the control units saw
 no index reload after a write of `STEP` and two writes of `LOAD_ADDR`
-without idle cycles). `make views` was not run on R38's files, so the
-hand-off views of this layout have not been written yet. Every surviving
+without idle cycles). Every surviving
 mutant is argued equivalent at the top (core 5, 102 and 105; top 28, 90
-and 95; `tb/README.rst`). The kills of
-core 12 and top 9 come from extra benches, which do not count at a
-release.
+and 95; `tb/README.rst`). The kills of core 12 and top 9 come from extra
+benches, which do not count at a release.
 
 ## Targets
 
