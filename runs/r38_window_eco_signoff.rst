@@ -153,3 +153,8 @@ The clock slew and skew checks read the top's parasitics once the sign-off
 run had written them, and flat timing its timing sessions' SDC; the IR sum
 and the drc stand-in ran after the top's report. ``make views`` then wrote
 every hand-off view of both levels (exit 0).
+
+A clean clone of commit ``2da6281`` (R38's design and flow, the sequential
+sign-off target) then ran the CI script with an empty home folder: 2 passed,
+0 failed, in 21 minutes, and its flow rebuilt both final DEFs with R38's
+checksums (core ``830d24af...``, top ``862bab79...``).
