@@ -28,6 +28,9 @@ PNR_THREADS ?= 8
 export PNR_THREADS
 CORE_VIEW_SOURCE ?= routed
 
+# each stage with the one after it, as BEFORE:AFTER
+stage_pairs = $(join $(filter-out $(lastword $(1)),$(1)),$(addprefix :,$(wordlist 2,$(words $(1)),$(1))))
+
 stage_script = $(firstword $(wildcard $(PNR_ROOT)/flow/$(2)/$(1).tcl $(PNR_ROOT)/flow/common/$(1).tcl $(PNR_ROOT)/flow/scan/$(1).tcl))
 
 # $(1) level, $(2) flow folder, $(3) inputs of the first stage, $(4) views
@@ -39,7 +42,7 @@ $(1)_FINAL := $$($(1)_DIR)/$(lastword $(PNR_STAGES)).odb
 $$($(1)_DIR)/1_floorplan.odb: $$(call content,$(3) $(call stage_script,1_floorplan,$(2)) $(PNR_ROOT)/flow/$(2)/config.tcl $(PNR_COMMON))
 	PNR_NETLIST=$(firstword $(3)) $(RUN_STAGE) $(1) 1_floorplan
 
-$(foreach pair,$(join $(wordlist 1,7,$(PNR_STAGES)),$(addprefix :,$(wordlist 2,8,$(PNR_STAGES)))),
+$(foreach pair,$(call stage_pairs,$(PNR_STAGES)),
 $$($(1)_DIR)/$(word 2,$(subst :, ,$(pair))).odb: $$(call content,$$($(1)_DIR)/$(word 1,$(subst :, ,$(pair))).odb $(call stage_script,$(word 2,$(subst :, ,$(pair))),$(2)) $(PNR_COMMON))
 	$(RUN_STAGE) $(1) $(word 2,$(subst :, ,$(pair)))
 )
@@ -56,7 +59,7 @@ check-floorplan-$(2): $$($(1)_FINAL)
 # clock tree, routing, fill and the ECO round
 $$($(1)_DIR)/9_cts.odb: $$(call content,$$($(1)_FINAL) $(PNR_ROOT)/flow/common/9_cts.tcl $(ROUTE_COMMON) $(4))
 	$(RUN_STAGE) $(1) 9_cts
-$(foreach pair,$(join $(wordlist 1,11,$(ROUTE_STAGES)),$(addprefix :,$(wordlist 2,12,$(ROUTE_STAGES)))),
+$(foreach pair,$(call stage_pairs,$(ROUTE_STAGES)),
 $$($(1)_DIR)/$(word 2,$(subst :, ,$(pair))).odb: $$(call content,$$($(1)_DIR)/$(word 1,$(subst :, ,$(pair))).odb $(PNR_ROOT)/flow/common/$(word 2,$(subst :, ,$(pair))).tcl $(ROUTE_COMMON))
 	$(RUN_STAGE) $(1) $(word 2,$(subst :, ,$(pair)))
 )
