@@ -23,8 +23,8 @@ module rme_apb_regs (
   output logic        cfg_live,
   output logic [1:0]  cfg_target,
   output logic [12:0] cfg_load_addr,
-  output logic        cfg_target_seq,
-  output logic        cfg_addr_seq,
+  output logic        cfg_addr_write,
+  output logic        cfg_occ_write,
   output logic        cfg_write,
   input  logic        cfg_done,
   // status from the core domain
@@ -131,10 +131,12 @@ module rme_apb_regs (
       cfg_live <= 1'b0;
       cfg_target <= '0;
       cfg_load_addr <= '0;
-      cfg_target_seq <= 1'b0;
-      cfg_addr_seq <= 1'b0;
+      cfg_addr_write <= 1'b0;
+      cfg_occ_write <= 1'b0;
       cfg_write <= 1'b0;
     end else begin
+      cfg_addr_write <= 1'b0;
+      cfg_occ_write <= 1'b0;
       cfg_write <= 1'b0;
       if (write_ok) begin
         case (word)
@@ -152,12 +154,12 @@ module rme_apb_regs (
           end
           ADDR_LOAD_TARGET: begin
             cfg_target <= pwdata[1:0];
-            cfg_target_seq <= ~cfg_target_seq;
+            cfg_occ_write <= pwdata[1:0] == rme_pkg::TARGET_OCC;
             cfg_write <= 1'b1;
           end
           ADDR_LOAD_ADDR: begin
             cfg_load_addr <= pwdata[12:0];
-            cfg_addr_seq <= ~cfg_addr_seq;
+            cfg_addr_write <= 1'b1;
             cfg_write <= 1'b1;
           end
           default: begin

@@ -3,6 +3,9 @@
 // toggle, copies the bus and returns the toggle as an acknowledge. The APB side
 // sends again whenever a register was written meanwhile, and always once
 // after its reset ends, so the copy follows the registers after either reset.
+// A write of LOAD_ADDR, or of LOAD_TARGET to occupancy, sets a flag that goes
+// out with the next snapshot and is cleared by it, so several writes merged
+// into one snapshot still reload the beat index or clear the cached word.
 module rme_cfg_cdc (
   // APB side
   input  logic        pclk,
@@ -14,8 +17,8 @@ module rme_cfg_cdc (
   input  logic        pcfg_live,
   input  logic [1:0]  pcfg_target,
   input  logic [12:0] pcfg_load_addr,
-  input  logic        pcfg_target_seq,
-  input  logic        pcfg_addr_seq,
+  input  logic        pcfg_addr_write,
+  input  logic        pcfg_occ_write,
   output logic        pdone,
   // core side
   input  logic        clk,
@@ -41,6 +44,8 @@ module rme_cfg_cdc (
   logic             send_pending;
   logic             ack_sync;
   logic             ack_last;
+  logic             addr_flag;
+  logic             occ_flag;
   logic [BUS_W-1:0] bus;
   logic             outstanding;
   logic             send;
@@ -61,11 +66,15 @@ module rme_cfg_cdc (
       send_pending <= 1'b1;
       ack_last <= 1'b0;
       pdone <= 1'b0;
+      addr_flag <= 1'b0;
+      occ_flag <= 1'b0;
     end else begin
       if (send) begin
         send_toggle <= ~send_toggle;
       end
       send_pending <= pwrite_strobe | (send_pending & ~send);
+      addr_flag <= ~send & (addr_flag | pcfg_addr_write);
+      occ_flag <= ~send & (occ_flag | pcfg_occ_write);
       ack_last <= ack_sync;
       pdone <= ack_sync != ack_last;
     end
@@ -77,15 +86,13 @@ module rme_cfg_cdc (
     if (papb_rst) begin
       bus <= '0;
     end else if (send) begin
-      bus <= {pcfg_addr_seq, pcfg_target_seq, pcfg_load_addr, pcfg_target, pcfg_live, pcfg_step, pcfg_run};
+      bus <= {addr_flag | pcfg_addr_write, occ_flag | pcfg_occ_write, pcfg_load_addr, pcfg_target, pcfg_live, pcfg_step, pcfg_run};
     end
   end
 
   // core side
   logic             request_sync;
   logic             capture;
-  logic             addr_seq;
-  logic             target_seq;
 
   synchronizer #(.STAGES(3)) u_request_sync (
     .clk(clk),
@@ -101,7 +108,7 @@ module rme_cfg_cdc (
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_toggle <= 1'b0;
-      {addr_seq, target_seq, cfg_load_addr, cfg_target, cfg_live, cfg_step, cfg_run} <= '0;
+      {cfg_load_addr, cfg_target, cfg_live, cfg_step, cfg_run} <= '0;
       cfg_update <= 1'b0;
       cfg_first <= 1'b0;
       cfg_arrived <= 1'b0;
@@ -111,12 +118,12 @@ module rme_cfg_cdc (
       ack_toggle <= request_sync;
       cfg_update <= capture;
       if (cfg_update) begin
-        {addr_seq, target_seq, cfg_load_addr, cfg_target, cfg_live, cfg_step, cfg_run} <= bus;
+        {cfg_load_addr, cfg_target, cfg_live, cfg_step, cfg_run} <= bus[20:0];
       end
       cfg_first <= cfg_update & ~cfg_arrived;
       cfg_arrived <= cfg_arrived | cfg_update;
-      cfg_addr_write <= cfg_update & (bus[22] != addr_seq);
-      cfg_occ_clear <= cfg_update & (bus[21] != target_seq) & (bus[7:6] == rme_pkg::TARGET_OCC);
+      cfg_addr_write <= cfg_update & bus[22];
+      cfg_occ_clear <= cfg_update & bus[21];
     end
   end
 

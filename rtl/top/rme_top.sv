@@ -71,8 +71,8 @@ module rme_top (
   logic        preg_live;
   logic [1:0]  preg_target;
   logic [12:0] preg_load_addr;
-  logic        preg_target_seq;
-  logic        preg_addr_seq;
+  logic        preg_addr_write;
+  logic        preg_occ_write;
   logic        preg_write;
   logic        pcfg_done;
   logic [323:0] pstatus;
@@ -95,8 +95,8 @@ module rme_top (
     .cfg_live      (preg_live),
     .cfg_target    (preg_target),
     .cfg_load_addr (preg_load_addr),
-    .cfg_target_seq(preg_target_seq),
-    .cfg_addr_seq  (preg_addr_seq),
+    .cfg_addr_write(preg_addr_write),
+    .cfg_occ_write (preg_occ_write),
     .cfg_write     (preg_write),
     .cfg_done      (pcfg_done),
     .status        (pstatus[323:320]),
@@ -128,8 +128,8 @@ module rme_top (
     .pcfg_live      (preg_live),
     .pcfg_target    (preg_target),
     .pcfg_load_addr (preg_load_addr),
-    .pcfg_target_seq(preg_target_seq),
-    .pcfg_addr_seq  (preg_addr_seq),
+    .pcfg_addr_write(preg_addr_write),
+    .pcfg_occ_write (preg_occ_write),
     .pdone          (pcfg_done),
     .clk            (clk),
     .rst            (cross_rst),

@@ -48,8 +48,8 @@ module tb_rme_control;
   logic        preg_live;
   logic [1:0]  preg_target;
   logic [12:0] preg_load_addr;
-  logic        preg_target_seq;
-  logic        preg_addr_seq;
+  logic        preg_occ_write;
+  logic        preg_addr_write;
   logic        preg_write;
   logic        pcfg_done;
   logic [323:0] pstatus;
@@ -59,7 +59,7 @@ module tb_rme_control;
     .pclk(pclk), .papb_rst(papb_rst), .pcore_rst(pcore_rst), .paddr(paddr), .psel(psel), .penable(penable),
     .pwrite(pwrite), .pwdata(pwdata), .prdata(prdata), .pready(pready), .pslverr(pslverr),
     .cfg_run(preg_run), .cfg_step(preg_step), .cfg_live(preg_live), .cfg_target(preg_target),
-    .cfg_load_addr(preg_load_addr), .cfg_target_seq(preg_target_seq), .cfg_addr_seq(preg_addr_seq),
+    .cfg_load_addr(preg_load_addr), .cfg_addr_write(preg_addr_write), .cfg_occ_write(preg_occ_write),
     .cfg_write(preg_write), .cfg_done(pcfg_done), .status(pstatus[323:320]), .ray_count(pstatus[319:288]),
     .pixel_count(pstatus[287:256]), .sample_count(pstatus[255:128]), .drop_count(pstatus[127:0]),
     .status_capture(pstatus_capture)
@@ -78,7 +78,7 @@ module tb_rme_control;
   rme_cfg_cdc u_cfg_cdc (
     .pclk(pclk), .prst(pcross_rst), .papb_rst(papb_rst), .pwrite_strobe(preg_write), .pcfg_run(preg_run),
     .pcfg_step(preg_step), .pcfg_live(preg_live), .pcfg_target(preg_target), .pcfg_load_addr(preg_load_addr),
-    .pcfg_target_seq(preg_target_seq), .pcfg_addr_seq(preg_addr_seq), .pdone(pcfg_done),
+    .pcfg_addr_write(preg_addr_write), .pcfg_occ_write(preg_occ_write), .pdone(pcfg_done),
     .clk(clk), .rst(cross_rst), .cfg_run(cfg_run), .cfg_step(cfg_step), .cfg_live(cfg_live),
     .cfg_target(cfg_target), .cfg_load_addr(cfg_load_addr), .cfg_update(cfg_update), .cfg_first(cfg_first),
     .cfg_arrived(cfg_arrived), .cfg_addr_write(cfg_addr_write), .cfg_occ_clear(cfg_occ_clear)
