@@ -219,7 +219,8 @@ The host sets ``LOAD_TARGET`` and ``LOAD_ADDR`` over APB, then sends beats on
 the load port. Each beat is written to every core at the current beat index,
 and the index then increases by one, wrapping from 8191 to 0. Writing
 ``LOAD_ADDR`` sets the index again, and so does the end of ``rst_n``, which
-restarts at ``LOAD_ADDR``.
+restarts at ``LOAD_ADDR``. Every write counts, so after several writes in
+back-to-back accesses the index is the value of the last one.
 
 ========  ===========  ======  =================================================
 target    contents     beats   beat index

@@ -224,6 +224,12 @@ review or a failing test. Those made since, each with its reason:
   copy, so two load beats went to the hash table at the current index and
   rays were taken during the reset). This adds one gate at the top; the core
   is unchanged.
+- a write of ``LOAD_ADDR``, or of ``LOAD_TARGET`` to occupancy, crosses to
+  the core domain as a flag that the next configuration snapshot carries and
+  clears (a report: two writes of ``LOAD_ADDR`` in back-to-back accesses went
+  out in one snapshot, the parity toggle that marked them flipped twice, and
+  the beats went to the old index). This changes a few flops at the top; the
+  core is unchanged.
 
 Size
 ^^^^
