@@ -98,7 +98,7 @@
       "+test=retire",
       "+test=zero",
       "+test=slots",
-      "+test=first_cycle",
+      "+test=load_index",
       "+test=reset_ports"
     ]
   },

@@ -87,7 +87,7 @@
       "+test=retire",
       "+test=zero",
       "+test=slots",
-      "+test=first_cycle",
+      "+test=load_index",
       "+test=reset_ports"
     ]
   },

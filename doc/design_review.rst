@@ -86,7 +86,8 @@ case; ``runs/`` and the README say whether it passes.
      - Each core reports out of reset; the top holds dispatch and loads until
        all four report, and stays in reset until all four have entered it.
      - ``reset_both`` (minimum length, random start, each phase of a
-       transfer), ``first_cycle``
+       transfer, and a ray and a beat taken in the first cycle of ready
+       after each reset)
    * - DR-9
      - Gated reorder valid bits see no edge during reset with ``pix_ready``
        low, so a stale pixel leaves after reset.

@@ -10,7 +10,7 @@ from pathlib import Path
 PACKAGE = "rtl/common/rme_pkg.sv"
 BENCH = ["tb/rme_tb_pkg.sv", "tb/rme_tb_apb.sv", "tb/rme_tb_protocol.sv", "tb/rme_tb.sv"]
 RUNS = ["workload", "reset_clk", "reset_apb", "reset_both", "backpressure", "swap",
-        "loads_busy", "retire", "zero", "slots", "first_cycle", "reset_ports"]
+        "loads_busy", "retire", "zero", "slots", "load_index", "reset_ports"]
 MACROS = ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64", "fakeregfile_64x64"]
 
 

@@ -265,6 +265,11 @@ module rme_tb;
   longint swap_model1 = 0;
   logic rst_n_last = 1'b0;
 
+  // With summarize_pixels set, wrong pixels are counted and the caller reports them
+  logic summarize_pixels = 1'b0;
+  int wrong_pixels = 0;
+  string first_wrong_pixel;
+
   // pixel deadline of every ray accepted while it is set, counted from acceptance
   int latency_limit = 0;
   longint latency_worst = 0;
@@ -276,6 +281,7 @@ module rme_tb;
     logic [63:0] expected;
     logic [63:0] counts;
     logic good;
+    string message;
     if (queue_head == queue_tail) begin
       report_error($sformatf("pixel %h with no ray outstanding", word));
       return;
@@ -348,8 +354,16 @@ module rme_tb;
     endcase
 
     if (!good) begin
-      report_error($sformatf("ray %0d (pixel %0d, check %0d): got %h, expected %h",
-                             index, case_rays[index][119:96], selection, word, expected));
+      message = $sformatf("ray %0d (pixel %0d, check %0d): got %h, expected %h",
+                          index, case_rays[index][119:96], selection, word, expected);
+      if (!summarize_pixels) begin
+        report_error(message);
+      end else begin
+        if (wrong_pixels == 0) begin
+          first_wrong_pixel = message;
+        end
+        wrong_pixels++;
+      end
     end
   endtask
 
@@ -577,11 +591,11 @@ module rme_tb;
   end
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error);
+                            output logic [31:0] rdata, output logic error, input bit back_to_back = 1'b0);
     logic aborted;
     int resets_before;
     resets_before = apb_resets;
-    apb.transfer(write, address, wdata, rdata, error, aborted);
+    apb.transfer(write, address, wdata, rdata, error, aborted, back_to_back);
     if (aborted || apb_resets != resets_before) begin
       error = 1'b1;
     end else if (write && !error && address >= ADDR_CTRL && address <= ADDR_LOAD_ADDR && address[1:0] == 2'b00) begin
@@ -1187,7 +1201,93 @@ module rme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // reset_both: resets at minimum length around an APB write
+  // reset_both, first part: transfers in the first cycle after each reset
+
+  localparam int LEVEL0_BEATS = 32;
+
+  task automatic wait_first_hash(input longint loads_before, input int count);
+    wait_loads(loads_before + count, 40000);
+    $display("cycle %0d: last of %0d hash beats accepted", load_accept_cycle, count);
+  endtask
+
+  task automatic first_cycle_render();
+    if (shadow[2] != {28'h0, case_step}) begin
+      configure(case_step, 1'b0);
+    end
+    set_run(1'b1);
+    wait_done();
+    send_rays(1, case_n - 1, EXPECT_MODEL0);
+    wait_done();
+  endtask
+
+  task automatic arm_first_cycle(input int count);
+    load_source = SOURCE_HASH;
+    load_position = 0;
+    load_todo = count;
+    send_rays(0, 1, EXPECT_MODEL0);
+    pix_mode = PIX_FIRST;
+    pix_wait = 1 + random_below(6);
+  endtask
+
+  task automatic first_cycle_transfers();
+    longint loads_before;
+    real fall_time;
+
+    read_case("basic", 1'b0);
+
+    // power-on reset with a ray and the first hash beat waiting
+    loads_before = loads_accepted;
+    arm_first_cycle(HASH_BEATS);
+    power_on();
+    wait_first_hash(loads_before, HASH_BEATS);
+    load_beats(TARGET_OCC, 0, SOURCE_OCC, 0, OCC_BEATS);
+    load_beats(TARGET_WEIGHT, 0, SOURCE_WEIGHT, 0, WEIGHT_BEATS);
+    first_cycle_render();
+
+    // rst_n alone; bank 0's level-0 words (beats 0 to 31) are spoilt first
+    // and reloaded after the reset, so a lost or misplaced first beat shows
+    set_run(1'b0);
+    load_beats(TARGET_HASH, 0, SOURCE_NOISE, 0, LEVEL0_BEATS);
+    write_reg(ADDR_LOAD_ADDR, 0);
+    settle();
+    random_delay();
+    rst_n = 1'b0;
+    fall_time = $realtime;
+    wait_clk(2 * GRACE);
+    loads_before = loads_accepted;
+    arm_first_cycle(LEVEL0_BEATS);
+    hold_reset(fall_time);
+    random_delay();
+    rst_n = 1'b1;
+    wait_config(1'b1);
+    check_registers();
+    wait_first_hash(loads_before, LEVEL0_BEATS);
+    first_cycle_render();
+
+    // presetn alone; the load index is put back to 0 first, since only rst_n
+    // and writes of LOAD_ADDR set it
+    set_run(1'b0);
+    load_beats(TARGET_HASH, 0, SOURCE_NOISE, 0, LEVEL0_BEATS);
+    write_reg(ADDR_LOAD_ADDR, 0);
+    settle();
+    random_delay();
+    presetn = 1'b0;
+    fall_time = $realtime;
+    wait_clk(2 * GRACE);
+    loads_before = loads_accepted;
+    arm_first_cycle(LEVEL0_BEATS);
+    hold_reset(fall_time);
+    random_delay();
+    presetn = 1'b1;
+    wait_pclk(4);
+    check_registers();
+    wait_first_hash(loads_before, LEVEL0_BEATS);
+    first_cycle_render();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_both, second part: resets at minimum length around an APB write
 
   task automatic sweep_point(input int kind, input real offset);
     real length;
@@ -1232,13 +1332,12 @@ module rme_tb;
     wait_status(STATUS_READY, 1'b1, 50);
   endtask
 
+  // The first part leaves the case loaded and checked by a full render, so
+  // the second part goes on without a load.
   task automatic test_reset_both();
     int points;
-    real offset;
 
-    read_case("basic", 1'b0);
-    power_on();
-    load_all();
+    first_cycle_transfers();
     pix_mode = PIX_RANDOM;
     pix_pct = 80;
 
@@ -1856,92 +1955,6 @@ module rme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // first_cycle: transfers in the first cycle after each reset
-
-  localparam int LEVEL0_BEATS = 32;
-
-  task automatic wait_first_hash(input longint loads_before, input int count);
-    wait_loads(loads_before + count, 40000);
-    $display("cycle %0d: last of %0d hash beats accepted", load_accept_cycle, count);
-  endtask
-
-  task automatic first_cycle_render();
-    if (shadow[2] != {28'h0, case_step}) begin
-      configure(case_step, 1'b0);
-    end
-    set_run(1'b1);
-    wait_done();
-    send_rays(1, case_n - 1, EXPECT_MODEL0);
-    wait_done();
-  endtask
-
-  task automatic arm_first_cycle(input int count);
-    load_source = SOURCE_HASH;
-    load_position = 0;
-    load_todo = count;
-    send_rays(0, 1, EXPECT_MODEL0);
-    pix_mode = PIX_FIRST;
-    pix_wait = 1 + random_below(6);
-  endtask
-
-  task automatic test_first_cycle();
-    longint loads_before;
-    real fall_time;
-
-    read_case("basic", 1'b0);
-
-    // power-on reset with a ray and the first hash beat waiting
-    loads_before = loads_accepted;
-    arm_first_cycle(HASH_BEATS);
-    power_on();
-    wait_first_hash(loads_before, HASH_BEATS);
-    load_beats(TARGET_OCC, 0, SOURCE_OCC, 0, OCC_BEATS);
-    load_beats(TARGET_WEIGHT, 0, SOURCE_WEIGHT, 0, WEIGHT_BEATS);
-    first_cycle_render();
-
-    // rst_n alone; bank 0's level-0 words (beats 0 to 31) are spoilt first
-    // and reloaded after the reset, so a lost or misplaced first beat shows
-    set_run(1'b0);
-    load_beats(TARGET_HASH, 0, SOURCE_NOISE, 0, LEVEL0_BEATS);
-    write_reg(ADDR_LOAD_ADDR, 0);
-    settle();
-    random_delay();
-    rst_n = 1'b0;
-    fall_time = $realtime;
-    wait_clk(2 * GRACE);
-    loads_before = loads_accepted;
-    arm_first_cycle(LEVEL0_BEATS);
-    hold_reset(fall_time);
-    random_delay();
-    rst_n = 1'b1;
-    wait_config(1'b1);
-    check_registers();
-    wait_first_hash(loads_before, LEVEL0_BEATS);
-    first_cycle_render();
-
-    // presetn alone; the load index is put back to 0 first, since only rst_n
-    // and writes of LOAD_ADDR set it
-    set_run(1'b0);
-    load_beats(TARGET_HASH, 0, SOURCE_NOISE, 0, LEVEL0_BEATS);
-    write_reg(ADDR_LOAD_ADDR, 0);
-    settle();
-    random_delay();
-    presetn = 1'b0;
-    fall_time = $realtime;
-    wait_clk(2 * GRACE);
-    loads_before = loads_accepted;
-    arm_first_cycle(LEVEL0_BEATS);
-    hold_reset(fall_time);
-    random_delay();
-    presetn = 1'b1;
-    wait_pclk(4);
-    check_registers();
-    wait_first_hash(loads_before, LEVEL0_BEATS);
-    first_cycle_render();
-    check_counters();
-  endtask
-
-  // ---------------------------------------------------------------------------
   // reset_ports: ray and load transfers around falls of presetn
 
   localparam int FALLS_HASH = 12;
@@ -2188,6 +2201,227 @@ module rme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // load_index: the beat index after register writes without idle cycles
+
+  localparam int SEQUENCE_STEP = 0;
+  localparam int SEQUENCE_ADDR = 1;
+  localparam int SEQUENCE_TARGET = 2;
+  localparam int SEQUENCES = 3;
+  localparam int SPACINGS = 3;
+  localparam int SEGMENTS = SEQUENCES * SPACINGS;
+
+  string sequence_names [SEQUENCES] = '{"STEP, LOAD_ADDR, LOAD_ADDR", "LOAD_ADDR, LOAD_ADDR, LOAD_ADDR",
+                                         "LOAD_TARGET, LOAD_ADDR, LOAD_ADDR"};
+  string target_names [3] = '{"hash", "occupancy", "weight"};
+  int sequence_idle [SPACINGS] = '{0, 1, 3};
+
+  // APB phases, by the number of the pclk edge that samples them
+  longint pclk_edges = 0;
+  longint setup_edge = 0;
+  longint access_edge = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+  end
+
+  always @(negedge pclk) begin : apb_phases
+    if (psel && !penable) begin
+      setup_edge = pclk_edges + 1;
+    end
+    if (psel && penable) begin
+      access_edge = pclk_edges + 1;
+    end
+  end
+
+  // Register writes with idle pclk cycles between them, none for back to back.
+  // The spacing on the bus is checked, because the hazard needs it exactly.
+  task automatic write_sequence(input logic [11:0] addresses [$], input logic [31:0] values [$], input int idle);
+    logic [31:0] rdata;
+    logic error;
+    longint previous_access;
+    previous_access = 0;
+    foreach (addresses[i]) begin
+      if (i > 0 && idle > 1) begin
+        wait_pclk(idle - 1);
+      end
+      apb_access(1'b1, addresses[i], values[i], rdata, error, i > 0 && idle == 0);
+      if (error) begin
+        report_error($sformatf("pslverr on a write of %h to %h", values[i], addresses[i]));
+      end
+      if (i > 0 && setup_edge - previous_access - 1 != longint'(idle)) begin
+        report_error($sformatf("write %0d of a sequence came after %0d idle pclk cycles, not %0d", i,
+                               setup_edge - previous_access - 1, idle));
+      end
+      previous_access = access_edge;
+    end
+  endtask
+
+  // index below beats that differs from those given
+  function automatic int other_index(input int beats, input int first, input int second, input int third);
+    int index;
+    do begin
+      index = random_below(beats);
+    end while (index == first || index == second || index == third);
+    return index;
+  endfunction
+
+  // The segment holds the inverse before its sequence, and the index and the
+  // earlier values of LOAD_ADDR all differ from first, so a beat written
+  // anywhere but at the last value leaves an inverse word behind.
+  task automatic index_segment(input int target, input int source, input int first, input int count,
+                               input int kind, input int idle, input bit parked);
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    int beats;
+    int index_before;
+    int decoy;
+    longint loads_before;
+
+    // inverse words, then the index left there or parked by a write
+    load_invert = 1'b1;
+    load_beats(target, first, source, first, count);
+    load_invert = 1'b0;
+    beats = target_beats(target);
+    index_before = first + count;
+    if (parked) begin
+      index_before = other_index(beats, first, first + count, -1);
+      write_reg(ADDR_LOAD_ADDR, index_before);
+    end
+    if (kind == SEQUENCE_TARGET) begin
+      write_reg(ADDR_LOAD_TARGET, TARGET_DISCARD);
+    end
+    if (parked || kind == SEQUENCE_TARGET) begin
+      settle();
+    end
+
+    // sequence
+    decoy = other_index(beats, first, index_before, -1);
+    case (kind)
+      SEQUENCE_STEP: begin
+        addresses = '{ADDR_STEP, ADDR_LOAD_ADDR, ADDR_LOAD_ADDR};
+        values = '{shadow[2], decoy, first};
+      end
+      SEQUENCE_ADDR: begin
+        addresses = '{ADDR_LOAD_ADDR, ADDR_LOAD_ADDR, ADDR_LOAD_ADDR};
+        values = '{decoy, other_index(beats, first, index_before, decoy), first};
+      end
+      default: begin
+        addresses = '{ADDR_LOAD_TARGET, ADDR_LOAD_ADDR, ADDR_LOAD_ADDR};
+        values = '{target, decoy, first};
+      end
+    endcase
+    write_sequence(addresses, values, idle);
+    $display("cycle %0d: %s target, index at %0d, %s with %0d idle cycles (%0d, %0d, %0d), beats %0d to %0d",
+             cycle, target_names[target], index_before, sequence_names[kind], idle, values[0], values[1],
+             values[2], first, first + count - 1);
+    check_registers();
+    settle();
+
+    // the case's words
+    loads_before = loads_accepted;
+    load_source = source;
+    load_position = first;
+    load_todo = count;
+    wait_loads(loads_before + count, 20 * count + 20000);
+  endtask
+
+  function automatic int target_beats(input int target);
+    case (target)
+      TARGET_HASH: return HASH_BEATS;
+      TARGET_OCC: return OCC_BEATS;
+      default: return WEIGHT_BEATS;
+    endcase
+  endfunction
+
+  // Renders the whole case with each model in models and reports the wrong
+  // pixels of each render in one line. Gives whether every pixel was right.
+  task automatic index_render(input logic [1:0] models, input string what, output logic good);
+    good = 1'b1;
+    for (int model = 0; model < 2; model++) begin
+      if (models[model]) begin
+        write_reg(ADDR_MODEL, model);
+        set_run(1'b1);
+        wrong_pixels = 0;
+        summarize_pixels = 1'b1;
+        send_rays(0, case_n, (model == 0) ? EXPECT_MODEL0 : EXPECT_MODEL1);
+        wait_done();
+        summarize_pixels = 1'b0;
+        set_run(1'b0);
+        if (wrong_pixels > 0) begin
+          report_error($sformatf("%s: %0d of %0d pixels of model %0d wrong, first %s", what, wrong_pixels,
+                                 case_n, model, first_wrong_pixel));
+          good = 1'b0;
+        end else begin
+          $display("cycle %0d: %s: all %0d pixels of model %0d right", cycle, what, case_n, model);
+        end
+      end
+    end
+  endtask
+
+  // One segment of the target for each sequence and spacing. A miss reloads
+  // the whole target, so that the next render judges only its own segments.
+  task automatic index_target(input int target, input int source, input bit parked,
+                              input logic [1:0] last_models);
+    int beats;
+    int rotation;
+    int segment;
+    int first;
+    int count;
+    logic last;
+    logic [1:0] models;
+    logic good;
+    beats = target_beats(target);
+    rotation = random_below(SEGMENTS);
+    models = 2'b00;
+    for (int spacing = 0; spacing < SPACINGS; spacing++) begin
+      for (int kind = 0; kind < SEQUENCES; kind++) begin
+        // even bounds keep the weight quarters in pairs
+        segment = (spacing * SEQUENCES + kind + rotation) % SEGMENTS;
+        first = 2 * (segment * beats / (2 * SEGMENTS));
+        count = 2 * ((segment + 1) * beats / (2 * SEGMENTS)) - first;
+        index_segment(target, source, first, count, kind, sequence_idle[spacing], parked);
+
+        // weight beats show only in renders of their own model
+        if (target != TARGET_WEIGHT) begin
+          models[0] = 1'b1;
+        end else begin
+          models[first / MODEL_BEATS] = 1'b1;
+          models[(first + count - 1) / MODEL_BEATS] = 1'b1;
+        end
+        last = spacing == SPACINGS - 1 && kind == SEQUENCES - 1;
+        if (spacing == 0 || last) begin
+          index_render(last ? models | last_models : models, last
+                       ? $sformatf("%s target, every sequence with %0d and %0d idle cycles", target_names[target],
+                                   sequence_idle[1], sequence_idle[2])
+                       : $sformatf("%s target, %s back to back", target_names[target], sequence_names[kind]),
+                       good);
+          models = 2'b00;
+          if (!good) begin
+            load_beats(target, 0, source, 0, beats);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic test_load_index();
+    read_case("basic", 1'b0);
+    power_on();
+    load_all();
+    configure(case_step, 1'b0);
+    pix_mode = PIX_ALWAYS;
+
+    // The index before a sequence is set by a write of LOAD_ADDR for
+    // occupancy and weights, and left by beats for the hash table.
+    index_target(TARGET_OCC, SOURCE_OCC, 1'b1, 2'b00);
+    index_target(TARGET_HASH, SOURCE_HASH, 1'b0, 2'b00);
+
+    // the last render checks the whole case with both models
+    index_target(TARGET_WEIGHT, SOURCE_WEIGHT, 1'b1, 2'b11);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // run selection
 
   initial begin : main
@@ -2236,8 +2470,8 @@ module rme_tb;
       "zero": test_zero();
       "slots": test_slots();
       "drops": test_drops();
-      "first_cycle": test_first_cycle();
       "reset_ports": test_reset_ports();
+      "load_index": test_load_index();
       default: finish_fail($sformatf("unknown test %s", test_name));
     endcase
 

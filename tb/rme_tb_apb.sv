@@ -26,17 +26,26 @@ module rme_tb_apb (
     penable = 1'b0;
   end
 
+  // time at which the last access phase ended
+  realtime access_end = -1.0;
+
   // One access, with the setup phase at the next rising edge of pclk but
   // one. Signals are driven 2 ns after a rising edge and sampled at the
   // falling edge, so that no value changes on an edge the design samples.
+  // With back_to_back, an access started in the time step in which the
+  // previous one ended takes its setup phase at the next edge, right after
+  // that access phase.
   task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
-                          output logic [31:0] rdata, output logic error, output logic aborted);
+                          output logic [31:0] rdata, output logic error, output logic aborted,
+                          input bit back_to_back = 1'b0);
     logic ready;
     rdata = '0;
     error = 1'b0;
     aborted = 1'b0;
-    @(posedge pclk);
-    #2;
+    if (!back_to_back || $realtime != access_end) begin
+      @(posedge pclk);
+      #2;
+    end
     if (!presetn) begin
       aborted = 1'b1;
       return;
@@ -72,6 +81,7 @@ module rme_tb_apb (
     #2;
     psel = 1'b0;
     penable = 1'b0;
+    access_end = $realtime;
   endtask
 
 endmodule

@@ -28,6 +28,7 @@ package rme_tb_pkg;
   localparam int TARGET_HASH = 0;
   localparam int TARGET_OCC = 1;
   localparam int TARGET_WEIGHT = 2;
+  localparam int TARGET_DISCARD = 3;
   localparam int HASH_BEATS = 2048;
   localparam int OCC_BEATS = 256;
   localparam int WEIGHT_BEATS = 128;
