@@ -412,3 +412,13 @@ file.
      - 0 (router, both); core 0 (deck); top M4.W.3 alone
      - core 13,175; top 6,391
      - ``r38_window_eco_signoff.rst``
+   * - R39
+     - both
+     - the crossing's write flags for ``LOAD_ADDR`` and ``LOAD_TARGET``; the top placed and routed anew, make signoff's steps from an empty build: core SIGNOFF PASS; top SIGNOFF FAIL on the record alone (cell area -2.0% against R37's table), then, with the table renewed by ``--record``, SIGNOFF OPEN on drc's tool row alone; own checks pass but flat timing (shift FF hold -1.6 ps)
+     - core +1.6, top +1.5 (sign-off)
+     - 0
+     - core +8.6 (FF), top +8.1 (SS) (sign-off)
+     - n/a
+     - 0 (router, both); core 0 (deck); top M4.W.3 alone
+     - core 13,175; top 6,261
+     - ``r39_load_index_signoff.rst``

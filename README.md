@@ -11,81 +11,70 @@ composites front to back. The block is built on ASAP7 at 1.35 GHz with the
 15-year automotive grade: 52,000 synthesized cells a core, 19,000 at the top,
 and 55 SRAMs.
 
-<img src="doc/img/rme_top_routed.png" width="360" alt="routed rme_top of run R38: four cores in a 2x2 cluster, the top's logic in the north-west block, the notch at the north-east">
+<img src="doc/img/rme_top_routed.png" width="360" alt="routed rme_top of run R39: four cores in a 2x2 cluster, the top's logic in the north-west block, the notch at the north-east">
 
-**Status: commit `4d89079`, run R38.** Release 1.0 (commit `c5fc452`,
-run R30) took rays and load beats for two cycles after the core domain had
-cleared its configuration copy on `presetn`. The RTL now closes both ports a
-cycle earlier, and the top was laid out again. R38 built both levels from a
-clean clone of `4d89079` and ran the sign-off command on each. The core's
-run ended in SIGNOFF PASS. The kernel stopped the top's first run for lack
-of memory eight minutes in, and the top's sign-off then ran alone; the own
-checks ran one by one beside it as their inputs appeared.
+**Status: commit `e8edcff`, run R39.** R39 built both levels from an empty
+`build/` and ran the sign-off command on the core and then on the top,
+and the own checks on their files. The design is not signed off, because
+flat timing misses hold by 1.6 ps in one mode and corner.
 
 - `rme_core`: **SIGNOFF PASS** (29 checks passed). Its files are R30's.
 - `rme_top`: **SIGNOFF OPEN** (29 checks passed) on one row of
-  `signoff/pending`, drc's `tool:` row: the deck flags M4.W.3 (34,266
+  `signoff/pending`, drc's `tool:` row: the deck flags M4.W.3 (34,547
   markers) on the M4 landings of the cores' supply vias onto the memories
   inside the cores, because it draws a memory's LEF pins only where the
   memory is an instance of the level judged. The own check
   `check-drc-inner-memories` stands in for that rule and passes (every
   marker lies on such a pin). No via pad tried on the design's side is
   clean both alone and on the memories' bars (R29).
-- Every own check passes on R38's files, and `make views` then wrote the
-  hand-off views of both levels (exit 0).
+- The own checks pass except flat timing, which misses hold by 1.6 ps in
+  scan shift at FF on the path from the top's `scan_in[8]` into the chain
+  head of `u_core2`. The core's timing views are written in the functional
+  mode, where `scan_in` is false, so they carry no arc for the cores' scan
+  inputs, and neither the top's repair nor its sign-off times those paths
+  (`signoff/pending`, row `flat_timing`).
 
-The commits after `4d89079` change the sign-off target of the Makefile
-(the core's run now ends before the top's starts, because the top's power,
-IR and levels checks read the core's report), the equivalence check's
-list of fallback netlists, the record table (renewed by the command's
-`--record` on R37's files, and in the R38 clone before the top's second
-run), records and documents. RTL freeze: the core's outline is 269.46 x 179.55 um
-(48,381 um2) at 62.0% placed utilization, and the top's L-shaped die is
-584.01 x 603.99 um less a 233.604 x 211.41 um notch (303,350 um2; the
-command's die_area_um2 is the bounding box, 352,736 um2); the RTL changes
-since freeze, each with its reason, are listed in `doc/plan.rst`.
+RTL freeze: the core's outline is 269.46 x 179.55 um (48,381 um2) at 62.0%
+placed utilization, and the top's L-shaped die is 584.01 x 603.99 um less a
+233.604 x 211.41 um notch (303,350 um2; the command's die_area_um2 is the
+bounding box, 352,736 um2); the RTL changes since freeze, each with its
+reason, are listed in `doc/plan.rst`.
 
-Open, and known: the top's load handshake sits in a narrow window between
-setup and hold (`load_valid` to `u_load_path.in_ready`: +3.6 ps of setup
-at SS after the window ECO, which swapped the register for an SDFHx4 and the
-port buffer for a hold buffer). Two writes of `LOAD_ADDR` in back-to-back
-APB accesses while an earlier write is still crossing can leave the load
-index unchanged: the configuration crossing merges them, and the toggle
-that marks an address write flips twice (a probe of the control units saw
-no index reload after a write of `STEP` and two writes of `LOAD_ADDR`
-without idle cycles). Every surviving
-mutant is argued equivalent at the top (core 5, 102 and 105; top 28, 90
-and 95; `tb/README.rst`). The kills of core 12 and top 9 come from extra
-benches, which do not count at a release.
+Open, and known: the flat-timing miss above. The top's load handshake sits
+in a narrow window between setup and hold (`load_valid` to
+`u_load_path.in_ready`: +1.5 ps of setup and +8.1 ps of hold at SS). Every
+surviving mutant is argued equivalent at the top or in pixels (core 5, 102
+and 105; top 10, 11, 28, 90 and 95; `tb/README.rst`). The kills of core 12
+and top 9 come from extra benches, which do not count at a release.
 
 ## Targets
 
 "Flow" is the flow's own timer after routing and extraction, with the
 grade's derates; "sign-off" is `signoff run`. Runs are recorded in `runs/`.
-Every figure comes from run R38 (commit `4d89079`) unless the row names
-another run. "Own check" is the own checks on R38's files.
+Every figure comes from run R39 (commit `e8edcff`) unless the row names
+another run. "Own check" is the own checks on R39's files.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +1.6 ps at SS (input `load_addr[3]`; flow +9.0 ps) | R38 |
-| clock, top | 740.7 ps | sign-off setup +3.6 ps at SS, every mode and corner (input `load_valid`; flow +2.7 ps) | R38 |
-| hold | at SS with aging, at FF without | sign-off core +17.8 ps (SS), +8.6 ps (FF); top +6.7 ps (SS), +3.8 ps (FF) | R38 |
-| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R38 |
-| SLVT share | at most 32% of cells | core 13.0%, top 8.0% | own check, R38 |
+| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +1.6 ps at SS (input `load_addr[3]`; flow +9.0 ps) | R39 |
+| clock, top | 740.7 ps | sign-off setup +1.5 ps at SS, every mode and corner (input `load_valid`; flow +3.0 ps) | R39 |
+| hold | at SS with aging, at FF without | sign-off core +17.8 ps (SS), +8.6 ps (FF); top +8.1 ps (SS), +13.7 ps (FF) | R39 |
+| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R39 |
+| SLVT share | at most 32% of cells | core 13.0%, top 10.3% | own check, R39 |
 | core utilization | 62%, 3:2 outline | 62.0% placed in 269.46 x 179.55 um | R6 |
-| data slew | 70 ps | core and top pass (sign-off electrical, every corner) | R38 |
-| clock-pin slew | 45 ps at every corner | core 41.8 ps at SS, 35.0 at TT, 33.3 at FF; top 42.0 ps at SS, 36.3 at TT, 34.9 at FF | own check, R38 |
-| skew | 60 ps in a core, 120 ps across levels | core 36.6 ps at SS; across levels 83.6 ps at SS, 54.3 ps at TT, 51.1 ps at FF | own check, R38 |
-| flat timing | no negative slack across the hierarchy | every mode and corner passes; worst setup +3.6 ps (func SS), worst hold +3.8 ps (FF) | own check, R38 |
-| scan and reset | every chain shifts; no control output unknown after reset | the core's 4 chains and the top's 20 shift with no wrong bit; 33 control outputs, none unknown after reset | own check, R38 |
-| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.42% VDD, 0.50% VSS; top from the bump array 1.34% VDD, 1.29% VSS; summed 1.76% and 1.79% | R38 |
-| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in each level's SDC | R38 |
-| clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R38 |
-| router violations | none | core 0, top 0 (the flow's rule check) | R38 |
-| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,266 markers) on the memories inside the cores (`tool:` row; the own stand-in passes) | R38 |
-| mutants | 85% caught, all and control | core 29 of 30, 18 of 20; top 29 of 30, 18 of 20 (28 of 30 at both levels by the design's own bench alone) | R38 |
-| sign-off | SIGNOFF PASS at both levels | core SIGNOFF PASS; top SIGNOFF OPEN on drc's `tool:` row alone | R38 |
-| placed size | about 305,000 cells (estimate) | 421,933 standard cells: 95,148 a core, 41,341 at the top (plan, section Size, counts R30's) | R38 |
+| data slew | 70 ps | core and top pass (sign-off electrical, every corner) | R39 |
+| clock-pin slew | 45 ps at every corner | core 41.8 ps at SS, 35.0 at TT, 33.3 at FF; top 42.3 ps at SS, 36.6 at TT, 35.2 at FF | own check, R39 |
+| skew | 60 ps in a core, 120 ps across levels | core 36.6 ps at SS; across levels 85.9 ps at SS, 60.7 ps at TT, 57.1 ps at FF | own check, R39 |
+| flat timing | no negative slack across the hierarchy | **fails**: hold -1.6 ps in shift at FF (`u_core2` chain head, `signoff/pending`); every other mode and corner passes, worst setup +1.5 ps (func SS) | own check, R39 |
+| scan and reset | every chain shifts; no control output unknown after reset | the core's 4 chains and the top's 20 shift with no wrong bit; 33 control outputs, none unknown after reset | own check, R39 |
+| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.42% VDD, 0.50% VSS; top from the bump array 1.14% VDD, 1.13% VSS; summed 1.55% and 1.63% | R39 |
+| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in each level's SDC | R39 |
+| clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R39 |
+| router violations | none | core 0, top 0 (the flow's rule check) | R39 |
+| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,547 markers) on the memories inside the cores (`tool:` row; the own stand-in passes) | R39 |
+| mutants | 85% caught, all and control | core 29 of 30, 18 of 20; top 27 of 30, 18 of 20 (by the design's own bench alone core 28 of 30, top 26 of 30) | R39 |
+| sign-off | SIGNOFF PASS at both levels | core SIGNOFF PASS; top SIGNOFF OPEN on drc's `tool:` row alone; not signed off (flat timing) | R39 |
+| placed size | about 305,000 cells (estimate) | 423,631 standard cells: 95,148 a core, 43,039 at the top (the SLVT check's counts) | R39 |
 
 ## The grade
 
@@ -134,10 +123,11 @@ equivalence of each level's last netlist to the RTL. It prints
 `N passed, N failed`.
 
 `make signoff` runs the core's sign-off and then the top's, because the
-top's power, IR and levels checks read the core's report. In R38 the build
-took 18 minutes, the core's sign-off 50 and the top's 95 (alone), and the
-own checks about 60 one at a time; the top's run holds up to 24 GB, so two
-of them do not fit this machine at once. It does not write `runs/signoff.csv`:
+top's power, IR and levels checks read the core's report. In R39 the build
+took 18 minutes, the core's sign-off 25 (8 jobs) and the top's 100, and the
+own checks about 60 one at a time. The top's run holds up to 24 GB of
+memory, so two of them do not fit this machine at once, and a build with
+both levels' sign-off files takes about 30 GB of disk. It does not write `runs/signoff.csv`:
 after a change that moves the main figures, run the command once with
 `--record` and commit the table, or the record check fails.
 
