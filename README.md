@@ -16,7 +16,7 @@ and 55 SRAMs.
 **Status: commit `e8edcff`, run R39.** R39 built both levels from an empty
 `build/` and ran the sign-off command on the core and then on the top,
 and the own checks on their files. The design is not signed off, because
-flat timing misses hold by 1.6 ps in one mode and corner.
+one own check fails.
 
 - `rme_core`: **SIGNOFF PASS** (29 checks passed). Its files are R30's.
 - `rme_top`: **SIGNOFF OPEN** (29 checks passed) on one row of
@@ -28,11 +28,8 @@ flat timing misses hold by 1.6 ps in one mode and corner.
   marker lies on such a pin). No via pad tried on the design's side is
   clean both alone and on the memories' bars (R29).
 - The own checks pass except flat timing, which misses hold by 1.6 ps in
-  scan shift at FF on the path from the top's `scan_in[8]` into the chain
-  head of `u_core2`. The core's timing views are written in the functional
-  mode, where `scan_in` is false, so they carry no arc for the cores' scan
-  inputs, and neither the top's repair nor its sign-off times those paths
-  (`signoff/pending`, row `flat_timing`).
+  scan shift at FF at the chain head of `u_core2`. The row `flat_timing` of
+  `signoff/pending` gives the path and its cause.
 
 RTL freeze: the core's outline is 269.46 x 179.55 um (48,381 um2) at 62.0%
 placed utilization, and the top's L-shaped die is 584.01 x 603.99 um less a
