@@ -36,8 +36,13 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max $port_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # scan_in is held at 0 and scan_out is ignored in functional use; shift mode
-# times both.
-set_false_path -from [get_ports scan_in*]
+# times both. The timing views that the top reads serve both modes, so they
+# are written with scan_in timed (VIEWS_WITH_SCAN_INPUTS): a false path would
+# leave them with no setup or hold arc on the scan inputs, and the top would
+# time no path into the chain heads behind them.
+if {![info exists ::env(VIEWS_WITH_SCAN_INPUTS)]} {
+  set_false_path -from [get_ports scan_in*]
+}
 set_false_path -to [get_ports scan_out*]
 
 source [file join [file dirname [info script]] grade.sdc]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 lappend stages 9_cts 10_cts_repair 11_shift_hold 12_route_global 13_route_detail 14_fill 15_eco 16_eco_shift \
-  17_eco_hold_ff 18_eco_slew 19_route_repair 20_eco_window
+  16_eco_shift_ff 17_eco_hold_ff 18_eco_slew 19_route_repair 20_eco_window
 
 # Behind the tree the SDC takes the port budgets from the registers' mean
 # clock arrival, so every step after it reads the SDC in that form.
@@ -225,11 +225,15 @@ proc clear_moved_wires {before} {
 
 # One ECO round on the routed layout, on extracted wires: where setup, hold
 # or a limit fails, repair, incremental routing and fill again. Returns 1 if
-# it changed the layout, 0 if nothing failed.
-proc eco_round {setup_margin hold_margin} {
+# it changed the layout, 0 if nothing failed. A command given as report
+# runs on the first extracted wires.
+proc eco_round {setup_margin hold_margin {report ""}} {
   set_extraction_rules_file [file join $::platform_dir rcx_patterns.rules]
   extract_parasitics -for_timing
   report_summary extracted
+  if {$report ne ""} {
+    {*}$report
+  }
 
   set held [get_ports -quiet {scan_en test_mode}]
   unset_case_analysis $held
@@ -288,6 +292,59 @@ proc eco_round {setup_margin hold_margin} {
   }
   report_summary repaired
   return 1
+}
+
+# The cores' scan inputs are timed at the top only through the setup and
+# hold arcs of the core's timing views. Every such pin gets its worst hold
+# and setup slack in a report; a pin with no timed path means views without
+# those arcs, which would leave the chain heads behind it unrepaired, so the
+# stage stops there.
+proc report_core_scan_inputs {name} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rme_core"} {
+      foreach pin [get_pins -quiet "[$inst getName]/scan_in*"] {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    return
+  }
+  set file [file join $::report_dir ${::stage}_core_scan_inputs_$name.txt]
+  set out [open $file w]
+  puts $out "level $::level, stage $::stage, corner $::corner_tag, [file tail [env_or PNR_SDC {}]]"
+  puts $out [format "%-24s %10s %10s" pin "hold (ps)" "setup (ps)"]
+  set untimed {}
+  foreach pin $pins {
+    set pin_name [get_full_name $pin]
+    set hold [find_timing_paths -path_delay min -to $pin]
+    set setup [find_timing_paths -path_delay max -to $pin]
+    if {![llength $hold] || ![llength $setup]} {
+      lappend untimed $pin_name
+      puts $out [format "%-24s %10s %10s" $pin_name - -]
+      continue
+    }
+    puts $out [format "%-24s %10.1f %10.1f" $pin_name [get_property [lindex $hold 0] slack] [get_property [lindex $setup 0] slack]]
+  }
+  close $out
+  set handle [open $file]
+  puts [read $handle]
+  close $handle
+  if {[llength $untimed]} {
+    error "no timed path to [llength $untimed] core scan inputs: [join $untimed {, }]"
+  }
+}
+
+# ECO round in scan shift. Setup is met by far at the shift clock. The
+# functional data pins had their hold repaired in the functional rounds,
+# where setup bounds it, so here only the scan paths count: the chain links
+# and the paths into the cores' scan inputs, reported before and after.
+proc shift_eco_round {hold_margin} {
+  set_false_path -hold -to [get_pins -of_objects [all_registers] -filter "lib_pin_name == D"]
+  eco_round -1000 $hold_margin {report_core_scan_inputs before}
+  report_core_scan_inputs after
 }
 
 # Threshold flavours for hold or setup. The hold repair adds buffers only,

@@ -15,8 +15,12 @@ read_db [stage_db [lindex $stages end]]
 
 # A driving cell on the clock port would be counted into every arc of the
 # model, so the views are written from the SDC with the port drivers left out.
+# The top times the core in both modes from the same views, so the scan
+# inputs, which functional use leaves false, are timed here: the views then
+# hold their setup and hold arcs, which shift mode at the top needs.
 set ::grade_corner [dict get {SS slow TT typical FF fast} $corner_tag]
 set ::env(VIEWS_WITHOUT_DRIVERS) 1
+set ::env(VIEWS_WITH_SCAN_INPUTS) 1
 read_constraints
 
 if {$view_source eq "routed"} {

@@ -112,6 +112,11 @@ set eco_port_buffers 1
 set eco_hold_margin 7.5
 set eco_ff_hold_margin 4
 set eco_ff_hold_swaps_first 1
+# Shift at FF: the scan paths have setup to spare at the shift clock, so
+# their hold margin is not traded against setup. R39's worst path into a
+# core's scan input read +0.1 ps on the flow's extraction and -1.6 ps in the
+# own flat timing on sign-off's, so the round aims at 8 ps.
+set eco_ff_shift_hold_margin 8
 # Where hold buffers can't fit, a slower flavour of a cell on the path may
 # take setup down to this (ps): 4 ps above the 6 ps by which sign-off read
 # the worst setup below the flow
