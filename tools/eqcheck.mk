@@ -5,7 +5,7 @@ EQCHECK := tools/eqcheck.sh
 
 # The final netlist of a level, or else one written from the last stage
 # database that the flow has left (the top may be placed only).
-EQCHECK_STAGES := 20_eco_window 19_route_repair 18_eco_slew 17_eco_hold_ff 16_eco_shift 15_eco 14_fill 13_route_detail 12_route_global 11_shift_hold \
+EQCHECK_STAGES := 20_eco_window 19_route_repair 18_eco_slew 17_eco_hold_ff 16_eco_shift_ff 16_eco_shift 15_eco 14_fill 13_route_detail 12_route_global 11_shift_hold \
   10_cts_repair 9_cts 8_place_detail
 eqcheck_netlist = $(firstword $(wildcard build/$(1)/pnr/final.v \
   $(foreach stage,$(EQCHECK_STAGES),build/$(1)/pnr/$(stage).odb)) build/$(1)/pnr/final.v)

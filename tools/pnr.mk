@@ -19,7 +19,7 @@ include $(PNR_ROOT)/flow/content.mk
 RUN_STAGE := $(PNR_ROOT)/tools/run_stage.sh
 PNR_STAGES := 1_floorplan 2_taps 3_pdn 4_scan_swap 5_place_global 6_scan_stitch 7_repair 8_place_detail
 PNR_COMMON := $(PNR_ROOT)/flow/common/setup.tcl $(PNR_ROOT)/flow/common/macros.tcl
-ROUTE_STAGES := 9_cts 10_cts_repair 11_shift_hold 12_route_global 13_route_detail 14_fill 15_eco 16_eco_shift \
+ROUTE_STAGES := 9_cts 10_cts_repair 11_shift_hold 12_route_global 13_route_detail 14_fill 15_eco 16_eco_shift 16_eco_shift_ff \
   17_eco_hold_ff 18_eco_slew 19_route_repair 20_eco_window
 ROUTE_COMMON := $(PNR_COMMON) $(PNR_ROOT)/flow/common/route_setup.tcl $(PNR_ROOT)/flow/common/trunk_check.tcl \
   $(PNR_ROOT)/tools/route_hooks.tcl
