@@ -8,7 +8,10 @@
 # a stronger register moves it towards hold, so on the worst hold path each
 # cell, register included, may take another size or flavour of its own
 # function, or of the buffers, and the change that raises the lesser of the
-# two margins most is kept, while no other endpoint drops below them.
+# two margins most is kept, while no other endpoint drops below them. An
+# endpoint stays in the round until no change raises its lesser margin, since
+# the change that met hold can leave setup below its margin, and sign-off
+# reads both a few ps below the flow.
 
 source [file join [file dirname [info script]] route_setup.tcl]
 set_thread_count [env_or PNR_ROUTE_THREADS 8]
@@ -22,9 +25,9 @@ if {![info exists window_eco] || !$window_eco} {
   keep_trunk_layers
   set block [ord::get_db_block]
 
-  # the level's hold margin, and no setup below the flow's zero
+  # the level's hold margin, and its window setup margin
   set hold_target [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0}]
-  set setup_target 0
+  set setup_target [expr {[info exists window_setup_margin] ? $window_setup_margin : 0}]
 
   set_extraction_rules_file [file join $platform_dir rcx_patterns.rules]
   extract_parasitics -for_timing
@@ -52,6 +55,16 @@ if {![info exists window_eco] || !$window_eco} {
     }
   }
 
+  proc on_port {inst} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
   proc margin {endpoint} {
     set setup [get_property $endpoint slack_max]
     set hold [get_property $endpoint slack_min]
@@ -63,33 +76,49 @@ if {![info exists window_eco] || !$window_eco} {
     return [expr {min([sta::worst_slack -max] - $::setup_target, [sta::worst_slack -min] - $::hold_target)}]
   }
 
+  # endpoints taken into the round: the worst hold endpoint below the hold
+  # margin, and those worked on before
   set before [placed_cells]
   set changed {}
   set given_up {}
+  set worked {}
   for {set pass 0} {$pass < 20} {incr pass} {
+    set candidates {}
     set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
-    if {$path eq "" || [get_property $path slack] >= $hold_target} {
+    if {$path ne "" && [get_property $path slack] < $hold_target} {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {![dict exists $given_up $name]} {
+        dict set worked $name $pin
+      }
+    }
+    dict for {name pin} $worked {
+      if {![dict exists $given_up $name]} {
+        lappend candidates $name [margin $pin]
+      }
+    }
+    if {![llength $candidates]} {
       break
     }
-    set endpoint [get_property $path endpoint]
-    set endpoint_name [get_full_name $endpoint]
-    if {[dict exists $given_up $endpoint_name]} {
-      break
-    }
+    set endpoint_name [lindex [lsort -real -stride 2 -index 1 $candidates] 0]
+    set endpoint [dict get $worked $endpoint_name]
     set start [margin $endpoint]
     set others [expr {min(0.0, [design_floor])}]
 
-    # cells on the path, and the register at its end
+    # cells on the endpoint's hold and setup paths, and the register at its end
     set insts {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} {
-        continue
-      }
-      set inst [$block findInst [get_full_name $cell]]
-      if {$inst ne "NULL" && $inst ni $insts} {
-        lappend insts $inst
+    foreach delay {min max} {
+      set path [lindex [find_timing_paths -path_delay $delay -to $endpoint] 0]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} {
+          continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst ne "NULL" && $inst ni $insts} {
+          lappend insts $inst
+        }
       }
     }
 
@@ -101,7 +130,12 @@ if {![info exists window_eco] || !$window_eco} {
       if {$function eq "" || ![dict exists $by_function $function]} {
         continue
       }
+      set port_cell [on_port $inst]
       foreach master [dict get $by_function $function] {
+        # sign-off wants a plain buffer at each port
+        if {$port_cell && ![string match BUF* [$master getName]]} {
+          continue
+        }
         if {$master eq $old || [catch {$inst swapMaster $master}]} {
           continue
         }

@@ -125,8 +125,12 @@ set eco_hold_swap_floor 10
 # left short of the setup margin (the last round had left +2.2 ps)
 set eco_setup_flavours 1
 # ... and a last round that widens the window between setup and hold on the
-# worst hold path (flow/common/20_eco_window.tcl)
+# worst hold path (flow/common/20_eco_window.tcl). On load_valid to
+# u_load_path.in_ready sign-off read setup 1.5 ps (R39) and 3.9 ps (R40)
+# below the flow and hold 2.3 and 5.4 ps below, so the round keeps setup
+# 4 ps above the flow's zero while hold keeps its 7.5 ps.
 set window_eco 1
+set window_setup_margin 4
 
 # The cores' own clock trunk (flow/top/core_clock.tcl): from the port on the
 # west edge along the channel between the rows for the south cores, and up
