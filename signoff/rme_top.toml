@@ -90,6 +90,16 @@ scheme = "qualified"
 from = ["u_cfg_cdc.bus*", "u_stat_cdc.snapshot*"]
 reason = "held buses, copied only after the synchronized request toggle has changed"
 
+# The core's timing views carry setup and hold arcs on its scan inputs for
+# shift mode, so in functional mode, where scan_in is false, the cores'
+# scan_in pins read as clocked endpoints of an asynchronous input.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_core*.scan_in"]
+modes = ["func"]
+reason = "scan_in is held at 0 in functional use, and inside each core it reaches only the scan inputs of its chain heads, whose scan enable is held at 0"
+
 # DROPS1 past bit 14 needs over 262,144 cycles of core 1, longer than the
 # design's own runs may take.
 [[extra_bench]]
