@@ -183,6 +183,7 @@ if {![info exists window_eco] || !$window_eco} {
     global_route -end_incremental
     detailed_route -output_drc [file join $report_dir ${stage}_route_drc.rpt] -verbose 1
     place_fillers
+    repair_routes
     check_placement -verbose -report_file_name [file join $report_dir ${stage}_placement_faults.txt]
     extract_parasitics -for_timing
     report_summary repaired

@@ -294,6 +294,197 @@ proc eco_round {setup_margin hold_margin {report ""}} {
   return 1
 }
 
+# Routing repairs after the incremental routes of the ECO rounds, which left
+# a few router markers and short dips of the clock trunk below its layers
+# (the core's one marker and a 0.14 um jog on M4 after the first round, and
+# a detour of clknet_u_core1_9 on M4 and M5 after the top's window round in
+# R41): the nets concerned lose their wires and are routed again, with the
+# trunk nets kept on their layers, until none is left.
+
+# Whether a wire or via below the trunk layers is pin access: within 1 um of
+# the outline of a cell or port pin on the net, or, for a wire, spanned from
+# end to end by such reaches along its length.
+proc pin_access {box windows reach is_via} {
+  lassign $box x0 y0 x1 y1
+  foreach window $windows {
+    lassign $window a b c d
+    if {$x0 >= $a - $reach && $y0 >= $b - $reach && $x1 <= $c + $reach && $y1 <= $d + $reach} {
+      return 1
+    }
+  }
+  if {$is_via} {
+    return 0
+  }
+  set horizontal [expr {$y1 - $y0 <= $x1 - $x0}]
+  set spans {}
+  foreach window $windows {
+    lassign $window a b c d
+    if {$horizontal} {
+      if {$y0 >= $b - $reach && $y1 <= $d + $reach} {
+        lappend spans [list [expr {$a - $reach}] [expr {$c + $reach}]]
+      }
+    } elseif {$x0 >= $a - $reach && $x1 <= $c + $reach} {
+      lappend spans [list [expr {$b - $reach}] [expr {$d + $reach}]]
+    }
+  }
+  set reached [expr {$horizontal ? $x0 : $y0}]
+  set end [expr {$horizontal ? $x1 : $y1}]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $reached} {
+      break
+    }
+    set reached [expr {max($reached, $high)}]
+  }
+  return [expr {$reached >= $end}]
+}
+
+# the nets into the cores' clock pins, which belong to the trunk though they
+# end on no register
+proc core_clock_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "rme_core"} {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Trunk nets with wire or vias below the trunk layers that are not pin access.
+# On the trunk nets proper a shape also counts when it lies farther than 1 um
+# from every pin's centre, the older test, so that layouts it passed route as
+# before.
+proc trunk_dips {} {
+  set lowest [[[ord::get_db_tech] findLayer [lindex $::trunk_layers 0]] getRoutingLevel]
+  set reach [expr {1 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set core_nets [core_clock_nets]
+  set nets {}
+  foreach net [concat [trunk_nets] $core_nets] {
+    set core_net [expr {$net in $core_nets}]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set windows {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set outline [[$iterm getInst] getBBox]
+      lappend windows [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+      lassign [$iterm getAvgXY] ok x y
+      lappend pins [list $x $y]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend windows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      set layer [$shape getTechLayer]
+      set is_via [$shape isVia]
+      if {$is_via} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+      }
+      if {[$layer getRoutingLevel] >= $lowest} {
+        continue
+      }
+      set near 0
+      foreach pin $pins {
+        lassign $pin x y
+        if {$x >= [$shape xMin] - $reach && $x <= [$shape xMax] + $reach &&
+            $y >= [$shape yMin] - $reach && $y <= [$shape yMax] + $reach} {
+          set near 1
+          break
+        }
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {(!$near && !$core_net) || ![pin_access $box $windows $reach $is_via]} {
+        lappend nets [$net getName]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# nets named in the router's rule check, each with the layer of its marker
+proc marker_nets {report} {
+  detailed_route -check_only -output_drc $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set nets {}
+  foreach {all sources layer} [regexp -all -inline {srcs: ([^\n]*)\n[^\n]* on Layer (\S+)} $text] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      dict set nets $name $layer
+    }
+  }
+  return $nets
+}
+
+# A net whose marker comes back after its new route (the core's one net
+# jogged between two M6 tracks with two V5 cuts 64 nm apart, at another place
+# each time) is then kept below the marker's layer.
+proc repair_routes {} {
+  set block [ord::get_db_block]
+  set rerouted {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set dips [trunk_dips]
+    set marked [marker_nets [file join $::report_dir ${::stage}_before_$round.rpt]]
+    set nets [lsort -unique [concat $dips [dict keys $marked]]]
+    puts "route repair $round: trunk nets below their layers: [llength $dips] ($dips), nets at router markers: [dict size $marked] ($marked)"
+    if {![llength $nets]} {
+      break
+    }
+    dict for {name layer} $marked {
+      if {$name ni $rerouted || [lsearch -exact [trunk_nets] [$block findNet $name]] >= 0} {
+        continue
+      }
+      set level [string range $layer 1 end]
+      set highest [expr {[string index $layer 0] eq "V" ? $level : $level - 1}]
+      if {$highest > [string range [lindex $::signal_layers 0] 1 end]} {
+        keep_layers [get_nets $name] "[lindex $::signal_layers 0]-M$highest"
+        puts "route repair $round: $name kept on [lindex $::signal_layers 0] to M$highest"
+      }
+    }
+    # the cores' clock nets are kept on the trunk layers once they dip
+    set trunk_names [lmap net [trunk_nets] {$net getName}]
+    foreach name $dips {
+      if {$name ni $trunk_names} {
+        keep_layers [get_nets $name] [join $::trunk_layers -]
+        puts "route repair $round: $name kept on [join $::trunk_layers -]"
+      }
+    }
+    lappend rerouted {*}$nets
+    remove_fillers
+    global_route -start_incremental
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file join $::report_dir ${::stage}_route_drc_$round.rpt] -verbose 1
+    place_fillers
+  }
+  puts "route repair: trunk nets below their layers [llength [trunk_dips]], nets at router markers [dict size [marker_nets [file join $::report_dir ${::stage}_after.rpt]]]"
+}
+
 # The cores' scan inputs are timed at the top only through the setup and
 # hold arcs of the core's timing views. Every such pin gets its worst hold
 # and setup slack in a report; a pin with no timed path means views without
