@@ -341,7 +341,12 @@ it the detailed router took short detours on M3 and M4 at the core's north
 edge and on M4 and M5 north of the top's cores, where the trunk layers were
 crowded: 10 and 104 segments on the layouts of R22 and R24. A last routing
 stage reroutes any trunk net that the ECO rounds left below its layers,
-and any net at a router marker (run R27).
+and any net at a router marker (run R27), and the window round after it
+ends with the same repair. A wire below the trunk layers is pin access only
+where it lies within 1 um of a cell or pin on its net along its whole
+length, as the own check counts it. The nets into the cores' ``clk`` pins
+count as trunk there, and one that dips is kept on the trunk layers for its
+new route: ``clknet_u_core1_9`` took a 1.9 um detour on M4 in run R41.
 
 A port's budget counts from the mean register arrival, so each port path
 bears the gap between late and early derates over the whole latency, about
@@ -355,10 +360,11 @@ a hold buffer, because one BUFx2 on ``load_valid`` to ``in_ready`` cost
 window on such a path is a few ps, which cell changes cannot widen by
 much: a last round (``20_eco_window``) tries the sizes and flavours of each
 cell on the worst hold path, register included, and keeps what raises the
-lesser of the two margins. On the top of run R38 it made the handshake's
-register an SDFHx4 and its port buffer a hold buffer. Sign-off then read
-that path at +3.6 ps of setup at SS, and its hold, -5.7 ps before (run R37),
-above the level's worst of +6.7 ps.
+lesser of the two margins, setup against 4 ps and hold against 7.5 ps at the
+top. It works on that endpoint until no change raises it, and a cell on a
+port net takes only plain buffers. Sign-off read the handshake path 3.9 ps
+below the flow in setup and 5.4 ps in hold (run R40), so the round's setup
+margin is no longer the flow's zero, which had left -0.7 ps at sign-off.
 
 The ECO rounds judge a layout on the router's own extraction, which has no
 coupling capacitance and reads the top's clock latency 13 to 16 ps short.
@@ -508,6 +514,15 @@ of which 16 pass through the cores (chain ``4c+k`` is chain ``k`` of core
 first global placement. The kit's scan flop has only an inverted output, so
 the chains invert, and the shift simulation allows for it. A reset
 synchronizer's first stage never ends a chain.
+
+The top times its paths into the cores' ``scan_in`` pins on the core's
+timing views. Functional use leaves ``scan_in`` false, so the views are
+written with the scan inputs timed, which gives them setup and hold arcs on
+those pins; without them the top saw no path into the 16 chain heads, and
+only flat timing found one short of hold (run R39). Scan-path hold is
+repaired in shift before routing at SS and FF together, and after routing
+by one ECO round at SS and one at FF. Each of these rounds lists the hold
+and setup slack of every core scan input and stops if one has no timed path.
 
 Clock gates are the kit's ICG cell behind the ``clock_gate`` wrapper, with
 ``scan_en`` as the test enable. Every gate is held open while its domain's
