@@ -20,7 +20,7 @@ rme_top,bench_sample_rate_pct,97
 rme_top,cell_area_um2,6260.64
 rme_top,core_area_um2,351454
 rme_top,die_area_um2,352736
-rme_top,excepted_endpoints,1448
+rme_top,excepted_endpoints,1464
 rme_top,exceptions,16
 rme_top,hold_slack_ns,0.007508
 rme_top,max_delays_ns,0.74
