@@ -422,3 +422,33 @@ file.
      - 0 (router, both); core 0 (deck); top M4.W.3 alone
      - core 13,175; top 6,261
      - ``r39_load_index_signoff.rst``
+   * - R40
+     - both
+     - the core's views with scan-input arcs and a shift ECO round at FF; the top routed again on R39's placement; core SIGNOFF PASS; the top's run with ``--only placement,exceptions`` read setup -0.7 ps at SS on ``load_valid`` to ``in_ready``
+     - core +1.6, top -0.7 (sign-off)
+     - -0.7 (top, sign-off)
+     - core +8.6 (FF), top +5.2 (SS) (sign-off)
+     - n/a
+     - 0 (router, both); core 0 (deck)
+     - core 13,175; top 6,271
+     - ``r40_scan_views.rst``
+   * - R41
+     - top
+     - the window round with a 4 ps setup margin; the top's scan inputs into the cores listed as a static crossing; SIGNOFF FAIL on the record alone (excepted endpoints 1464 against 1448, then renewed by ``--record``) and OPEN on drc's tool row; own checks pass but trunk layers (``clknet_u_core1_9`` on M4 and M5)
+     - +1.1 (sign-off)
+     - 0
+     - +5.3 (SS) (sign-off)
+     - n/a
+     - 0 (router); M4.W.3 alone (deck)
+     - 6,271
+     - ``r41_window_setup_signoff.rst``
+   * - R42
+     - both
+     - the route repair takes the cores' clock nets and the own check's pin-access rule, and ends the window round; top SIGNOFF OPEN on drc's tool row alone (core SIGNOFF PASS from R40); own checks pass, flat timing in every mode and corner
+     - core +1.6, top +1.1 (sign-off)
+     - 0
+     - core +8.6 (FF), top +5.3 (SS) (sign-off)
+     - n/a
+     - 0 (router, both); core 0 (deck); top M4.W.3 alone
+     - core 13,175; top 6,271
+     - ``r42_trunk_repair_signoff.rst``

@@ -11,25 +11,23 @@ composites front to back. The block is built on ASAP7 at 1.35 GHz with the
 15-year automotive grade: 52,000 synthesized cells a core, 19,000 at the top,
 and 55 SRAMs.
 
-<img src="doc/img/rme_top_routed.png" width="360" alt="routed rme_top of run R39: four cores in a 2x2 cluster, the top's logic in the north-west block, the notch at the north-east">
+<img src="doc/img/rme_top_routed.png" width="360" alt="routed rme_top of run R42: four cores in a 2x2 cluster, the top's logic in the north-west block, the notch at the north-east">
 
-**Status: commit `e8edcff`, run R39.** R39 built both levels from an empty
-`build/` and ran the sign-off command on the core and then on the top,
-and the own checks on their files. The design is not signed off, because
-one own check fails.
+**Status: commit `0e1f75f`, run R42.** R42 ran the sign-off command on the
+top and the own checks on both levels' files. The core's files are those of
+R30 (final DEF `830d24af`), and its sign-off ran again in R40. The design
+is not signed off, because the top's sign-off stays open on one row.
 
-- `rme_core`: **SIGNOFF PASS** (29 checks passed). Its files are R30's.
+- `rme_core`: **SIGNOFF PASS** (29 checks passed).
 - `rme_top`: **SIGNOFF OPEN** (29 checks passed) on one row of
-  `signoff/pending`, drc's `tool:` row: the deck flags M4.W.3 (34,547
+  `signoff/pending`, drc's `tool:` row: the deck flags M4.W.3 (34,494
   markers) on the M4 landings of the cores' supply vias onto the memories
   inside the cores, because it draws a memory's LEF pins only where the
   memory is an instance of the level judged. The own check
   `check-drc-inner-memories` stands in for that rule and passes (every
   marker lies on such a pin). No via pad tried on the design's side is
   clean both alone and on the memories' bars (R29).
-- The own checks pass except flat timing, which misses hold by 1.6 ps in
-  scan shift at FF at the chain head of `u_core2`. The row `flat_timing` of
-  `signoff/pending` gives the path and its cause.
+- The own checks pass, flat timing in every mode and corner among them.
 
 RTL freeze: the core's outline is 269.46 x 179.55 um (48,381 um2) at 62.0%
 placed utilization, and the top's L-shaped die is 584.01 x 603.99 um less a
@@ -37,41 +35,45 @@ placed utilization, and the top's L-shaped die is 584.01 x 603.99 um less a
 bounding box, 352,736 um2); the RTL changes since freeze, each with its
 reason, are listed in `doc/plan.rst`.
 
-Open, and known: the flat-timing miss above. The top's load handshake sits
-in a narrow window between setup and hold (`load_valid` to
-`u_load_path.in_ready`: +1.5 ps of setup and +8.1 ps of hold at SS). Every
-surviving mutant is argued equivalent at the top or in pixels (core 5, 102
-and 105; top 10, 11, 28, 90 and 95; `tb/README.rst`). The kills of core 12
-and top 9 come from extra benches, which do not count at a release.
+Open, and known: the top's load handshake sits in a narrow window between
+setup and hold. At SS sign-off reads +1.1 ps of setup on `load_valid` to
+`u_load_path.fire_q` and +5.3 ps of hold on `load_valid` to
+`u_load_path.in_ready`, some 4 ps and 5 ps below the flow's timer. The
+crossing check takes the top's `scan_in` ports into the cores as a static
+crossing in functional mode on its reason alone. Every surviving mutant is
+argued equivalent at the top or in pixels (core 5, 102 and 105; top 10, 11,
+28, 90 and 95; `tb/README.rst`). The kills of core 12 and top 9 come from
+extra benches, which do not count at a release.
 
 ## Targets
 
 "Flow" is the flow's own timer after routing and extraction, with the
 grade's derates; "sign-off" is `signoff run`. Runs are recorded in `runs/`.
-Every figure comes from run R39 (commit `e8edcff`) unless the row names
-another run. "Own check" is the own checks on R39's files.
+Every figure comes from run R42 (commit `0e1f75f`) unless the row names
+another run; the core's sign-off figures come from R40, on the same core
+files. "Own check" is the own checks on R42's files.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +1.6 ps at SS (input `load_addr[3]`; flow +9.0 ps) | R39 |
-| clock, top | 740.7 ps | sign-off setup +1.5 ps at SS, every mode and corner (input `load_valid`; flow +3.0 ps) | R39 |
-| hold | at SS with aging, at FF without | sign-off core +17.8 ps (SS), +8.6 ps (FF); top +8.1 ps (SS), +13.7 ps (FF) | R39 |
-| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R39 |
-| SLVT share | at most 32% of cells | core 13.0%, top 10.3% | own check, R39 |
+| clock, core | 740.7 ps at SS, 0.63 V, 100 C | sign-off setup +1.6 ps at SS (input `load_addr[3]`; flow +9.0 ps) | R40 |
+| clock, top | 740.7 ps | sign-off setup +1.1 ps at SS, every mode and corner (input `load_valid` to `u_load_path.fire_q`; flow +5.0 ps) | R42 |
+| hold | at SS with aging, at FF without | sign-off core +17.8 ps (SS), +8.6 ps (FF); top +5.3 ps (SS), +11.1 ps (FF); the cores' scan inputs at the top +13.8 ps or more in shift at FF | R40, R42 |
+| sustained workload | 90% of one sample per 16 cycles per core | 97% (worst core, composited samples; 1 sample dropped) | bench `workload`, R42 |
+| SLVT share | at most 32% of cells | core 13.0%, top 10.6% | own check, R42 |
 | core utilization | 62%, 3:2 outline | 62.0% placed in 269.46 x 179.55 um | R6 |
-| data slew | 70 ps | core and top pass (sign-off electrical, every corner) | R39 |
-| clock-pin slew | 45 ps at every corner | core 41.8 ps at SS, 35.0 at TT, 33.3 at FF; top 42.3 ps at SS, 36.6 at TT, 35.2 at FF | own check, R39 |
-| skew | 60 ps in a core, 120 ps across levels | core 36.6 ps at SS; across levels 85.9 ps at SS, 60.7 ps at TT, 57.1 ps at FF | own check, R39 |
-| flat timing | no negative slack across the hierarchy | **fails**: hold -1.6 ps in shift at FF (`u_core2` chain head, `signoff/pending`); every other mode and corner passes, worst setup +1.5 ps (func SS) | own check, R39 |
-| scan and reset | every chain shifts; no control output unknown after reset | the core's 4 chains and the top's 20 shift with no wrong bit; 33 control outputs, none unknown after reset | own check, R39 |
-| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.42% VDD, 0.50% VSS; top from the bump array 1.14% VDD, 1.13% VSS; summed 1.55% and 1.63% | R39 |
-| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in each level's SDC | R39 |
-| clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R39 |
-| router violations | none | core 0, top 0 (the flow's rule check) | R39 |
-| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,547 markers) on the memories inside the cores (`tool:` row; the own stand-in passes) | R39 |
-| mutants | 85% caught, all and control | core 29 of 30, 18 of 20; top 27 of 30, 18 of 20 (by the design's own bench alone core 28 of 30, top 26 of 30) | R39 |
-| sign-off | SIGNOFF PASS at both levels | core SIGNOFF PASS; top SIGNOFF OPEN on drc's `tool:` row alone; not signed off (flat timing) | R39 |
-| placed size | about 305,000 cells (estimate) | 423,631 standard cells: 95,148 a core, 43,039 at the top (the SLVT check's counts) | R39 |
+| data slew | 70 ps | core and top pass (sign-off electrical, every corner) | R40, R42 |
+| clock-pin slew | 45 ps at every corner | core 41.8 ps at SS, 35.0 at TT, 33.3 at FF; top 42.5 ps at SS, 35.8 at TT, 34.4 at FF | own check, R42 |
+| skew | 60 ps in a core, 120 ps across levels | core 36.6 ps at SS; across levels 87.5 ps at SS, 61.1 ps at TT, 57.8 ps at FF | own check, R42 |
+| flat timing | no negative slack across the hierarchy | passes in every mode and corner: worst setup +1.1 ps (func SS), worst hold +5.3 ps (func SS), +7.6 ps in shift at FF | own check, R42 |
+| scan and reset | every chain shifts; no control output unknown after reset | the core's 4 chains and the top's 20 shift with no wrong bit; 33 control outputs, none unknown after reset | own check, R42 |
+| static IR drop | 2.5% a rail: 0.8% core + 1.7% top | core 0.42% VDD, 0.50% VSS; top from the bump array 1.14% VDD, 1.13% VSS; summed 1.55% and 1.63% | R40, R42 |
+| port budgets | ray 330 ps, load 370 ps, pixels 300 ps, APB 4.0 ns | timed by sign-off at every corner in each level's SDC | R40, R42 |
+| clock trunk layers | M5-M6 in a core, M6-M7 at the top | no segment below them at either level | own check, R42 |
+| router violations | none | core 0, top 0 (the flow's rule check) | R42 |
+| DRC, LVS | no class of error beyond a stock block's | core: pass; top: LVS passes, drc finds M4.W.3 alone (34,494 markers) on the memories inside the cores (`tool:` row; the own stand-in passes) | R40, R42 |
+| mutants | 85% caught, all and control | core 29 of 30, 18 of 20; top 27 of 30, 18 of 20 (by the design's own bench alone core 28 of 30, top 26 of 30) | R40, R42 |
+| sign-off | SIGNOFF PASS at both levels | core SIGNOFF PASS; top SIGNOFF OPEN on drc's `tool:` row alone; not signed off | R40, R42 |
+| placed size | about 305,000 cells (estimate) | 423,722 standard cells: 95,148 a core, 43,130 at the top (the SLVT check's counts) | R42 |
 
 ## The grade
 
