@@ -26,6 +26,15 @@ setup path in the flow at +5.0 ps at SS (final DEF ``12c204f0...``). Timed
 with R40's sign-off parasitics before the sign-off run, it read +1.0 ps and
 ``in_ready`` +4.4 ps of setup and +5.3 ps of hold.
 
+Three trials of the round on R40's database came first. With the setup
+margin alone the round stopped after its first change (the AND gate), at
++1.7 ps of setup by sign-off's parasitics. Working the endpoint on, it
+made the load port's buffer an HB1xp67 delay cell, which sign-off does not
+take as a port buffer, so port cells now take only BUF masters. The first
+form of that test also counted the supply nets as port nets, which barred
+every cell but buffers. It chose two BUFx24s, at the flow's +8.5 ps of setup
+and +7.1 ps of hold.
+
 A clean clone of ``91992df`` ran CI's script with an empty home folder:
 ``2 passed, 0 failed`` in 24 minutes. Its flow rebuilt both final DEFs with
 the same checksums (core ``830d24af...``, top ``12c204f0...``).
@@ -34,7 +43,7 @@ Sign-off
 --------
 
 The core's run of R40 stands, since its files did not change. The top's
-first run stopped in crossings::
+first run reported a failure in crossings::
 
     FAIL  crossings    4 of 5 items passed
           fail unlisted/func: 16 crossings with no [[crossing]] entry:
