@@ -29,8 +29,10 @@ with R40's sign-off parasitics before the sign-off run, it read +1.0 ps and
 Three trials of the round on R40's database came first. With the setup
 margin alone the round stopped after its first change (the AND gate), at
 +1.7 ps of setup by sign-off's parasitics. Working the endpoint on, it
-made the load port's buffer an HB1xp67 delay cell, which sign-off does not
-take as a port buffer, so port cells now take only BUF masters. The first
+made the load port's buffer an HB1xp67 delay cell. The flow's own
+port-buffer test counts only BUF and INV cells, and sign-off wants a buffer
+at each port, so port cells now take only BUF masters; whether sign-off
+would take a delay cell there was not tried. The first
 form of that test also counted the supply nets as port nets, which barred
 every cell but buffers. It chose two BUFx24s, at the flow's +8.5 ps of setup
 and +7.1 ps of hold.
