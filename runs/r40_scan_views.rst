@@ -21,7 +21,7 @@ The layout
 ----------
 
 The build went on from R39's folder at ``f5837c8``. Both levels ran again
-from the clock tree, because the shared routing script changed. The core
+from the clock tree, because the common routing script changed. The core
 came out unchanged (final DEF ``830d24af...``); its shift round at FF found
 hold +8.7 ps and changed nothing. The top was synthesized again on the new
 view, which gave R39's netlist and therefore R39's placement, and its
