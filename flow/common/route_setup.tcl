@@ -441,6 +441,7 @@ proc marker_nets {report} {
 # each time) is then kept below the marker's layer.
 proc repair_routes {} {
   set block [ord::get_db_block]
+  set trunk_names [lmap net [trunk_nets] {$net getName}]
   set rerouted {}
   for {set round 1} {$round <= 3} {incr round} {
     set dips [trunk_dips]
@@ -451,7 +452,7 @@ proc repair_routes {} {
       break
     }
     dict for {name layer} $marked {
-      if {$name ni $rerouted || [lsearch -exact [trunk_nets] [$block findNet $name]] >= 0} {
+      if {$name ni $rerouted || $name in $trunk_names} {
         continue
       }
       set level [string range $layer 1 end]
@@ -462,7 +463,6 @@ proc repair_routes {} {
       }
     }
     # the cores' clock nets are kept on the trunk layers once they dip
-    set trunk_names [lmap net [trunk_nets] {$net getName}]
     foreach name $dips {
       if {$name ni $trunk_names} {
         keep_layers [get_nets $name] [join $::trunk_layers -]
